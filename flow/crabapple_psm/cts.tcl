@@ -34,6 +34,7 @@ buffer_clock_trunk clk BUFx16f_ASAP7_75t_L 3.0
 log_step "macro clocks"
 read_constraints_after_tree
 remove_tree_delays
+collapse_small_gated_trees 4
 hang_macro_clocks $detached $macro_clock_pin BUFx4_ASAP7_75t_L
 
 log_step "leaf balancing"

@@ -201,6 +201,48 @@ proc hang_macro_clocks {detached pin_name buffer} {
   }
 }
 
+# SMALL GATED TREES
+# The tree builder gives a gate that drives two nested gates a tree of two levels, which makes
+# those registers the latest of the block and so sets the balancing target for all the others.
+# Below a gate with few sinks its buffers are taken out again, so the gate drives them itself.
+proc collapse_small_gated_trees {max_sinks} {
+  set removed {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $instance]} {
+      continue
+    }
+    set buffers {}
+    set sinks 0
+    set nets [list [[$instance findITerm GCLK] getNet]]
+    while {$nets ne {}} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          if {[string match clkbuf_* [$load getName]]} {
+            lappend buffers [$load getName]
+            lappend next [[$load findITerm Y] getNet]
+          } elseif {![string match clkload* [$load getName]]} {
+            incr sinks
+          }
+        }
+      }
+      set nets $next
+    }
+    if {$buffers ne {} && $sinks <= $max_sinks} {
+      lappend removed {*}$buffers
+    }
+  }
+  # remove_buffers with no names strips every buffer, the clock tree too.
+  if {$removed ne {}} {
+    remove_buffers {*}$removed
+  }
+  puts "small gated trees: [llength $removed] buffers removed below gates of at most $max_sinks sinks"
+}
+
 # LEAF BALANCING
 # The register latencies of one clock, grouped by the cell that drives their clock pins.
 proc clock_leaves {clock scene} {
