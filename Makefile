@@ -1,6 +1,9 @@
 DESIGN := crabapple_psm
 BUILD ?= build/$(DESIGN)
 NUM_THREADS ?= 8
+# Detailed routing is the longest stage and runs alone, so it gets more threads. The count is
+# pinned, because the router's result can depend on it.
+ROUTE_THREADS ?= 12
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTHON_EXE ?= python3
 
@@ -24,9 +27,10 @@ export NETLIST
 export SDC
 
 .PHONY: all synth floorplan pdn place stitch cts grt route final views bench reset-check early check cases ci signoff \
-	scan-check clock-report picture utilization clean
+	signoff-run scan-check clock-report vt-mix check-final rf-port-slack cell-count \
+	check-faults-early check-faults-final picture utilization clean
 
-all: place
+all: final
 
 # STAGES
 # A stage reruns only when the hash of its command and inputs differs from the one stored beside
@@ -90,11 +94,11 @@ grt: cts
 route: grt
 	$(call run_stage,route,$(BUILD)/route/$(DESIGN).odb,\
 	  $(LATE_SETUP) flow/$(DESIGN)/route.tcl $(SDC) $(BUILD)/grt/inputs.sha256,\
-	  $(OPENROAD) flow/$(DESIGN)/route.tcl)
+	  env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/route.tcl)
 
 final: route
 	$(call run_stage,final,$(BUILD)/final/$(DESIGN).gds,\
-	  $(LATE_SETUP) flow/$(DESIGN)/final.tcl scripts/rf_port_slack.tcl scripts/layout_picture.py $(SDC) \
+	  $(LATE_SETUP) flow/lib/finish.tcl flow/$(DESIGN)/final.tcl scripts/rf_port_slack.tcl scripts/layout_picture.py $(SDC) \
 	    $(BUILD)/route/inputs.sha256,\
 	  $(OPENROAD) flow/$(DESIGN)/final.tcl)
 
@@ -148,9 +152,45 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff:
-	@echo "signoff: not written yet; the whole run needs the final database, which the flow has not yet completed"
-	@exit 1
+# SIGN-OFF
+# Rebuilds whatever changed up to GDS and the hand-off views, then runs the sign-off command and the
+# project's own checks. Every step runs even when an earlier one fails. RECORD=1 renews
+# runs/signoff.csv with this run's figures.
+SIGNOFF_STEPS := signoff-run scan-check reset-check vt-mix check-final utilization rf-port-slack \
+	cell-count clock-report check-faults-early check-faults-final
+
+signoff: views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run: views
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 4 $(if $(RECORD),--record)
+
+vt-mix: final
+	DATABASE=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/vt_mix.tcl
+
+check-final: final
+	CHECK_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
+
+rf-port-slack: final
+	DATABASE=$(BUILD)/final/$(DESIGN).odb SPEF=$(BUILD)/final/$(DESIGN).spef CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) scripts/rf_port_slack.tcl
+
+cell-count: views
+	tclsh scripts/cell_count.tcl $(BUILD)/views/$(DESIGN).v
+
+check-faults-early: place
+	bash tests/checks/run.sh $(BUILD) early
+
+check-faults-final: final
+	bash tests/checks/run.sh $(BUILD) final
 
 clean:
 	rm -rf $(BUILD)

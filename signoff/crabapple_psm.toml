@@ -2,10 +2,13 @@ include = "signoff/crabapple_psm.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/crabapple_psm"
+
 [files]
-synth = "build/crabapple_psm/synth/crabapple_psm.v"
-odb = "build/crabapple_psm/final/crabapple_psm.odb"
-gds = "build/crabapple_psm/final/crabapple_psm.gds"
+synth = "$build/synth/crabapple_psm.v"
+odb = "$build/final/crabapple_psm.odb"
+gds = "$build/final/crabapple_psm.gds"
 
 [[macro]]
 name = "fakeram_256x128"

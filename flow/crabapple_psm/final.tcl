@@ -1,18 +1,28 @@
 source flow/lib/stage.tcl
 source flow/lib/closure.tcl
+source flow/lib/finish.tcl
 source flow/crabapple_psm/setup.tcl
 source flow/crabapple_psm/scan.tcl
 
 begin_stage final
 load_clocked_stage route
+separate_instance_names
 
 # FILL
-# Plain fillers only: decap cells placed after routing can break spacing to the wires.
+# Decap cells first, then plain fillers. Their M1 shapes are safe after routing, because no signal
+# routes below M2 and the via landings lie on the pins of the neighbouring cells. The placer fills
+# each gap with the threshold flavour of its neighbours, so every flavour in the layout needs a set.
 log_step "fill"
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {}
+foreach flavour {L SL R} {
+  foreach size {x10 x6 x4 x2 x1} {
+    lappend fill_cells DECAP${size}_ASAP7_75t_$flavour
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fill_cells
 check_placement -verbose
-report_row_fill
+report_fill_gaps
 
 global_connect
 check_supply_pins
@@ -22,18 +32,8 @@ save_stage
 write_def [stage_file final def]
 
 # GDS
-# KLayout reads the DEF with the platform's technology and layer map, its LEF paths set in a copy
-# beside the DEF, and replaces each cell by its layout. The SRAMs have no layout.
 log_step "stream"
-set final_dir $build_dir/final
-set klayout_tech $final_dir/klayout.lyt
-exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-  --template $platform_dir/KLayout/asap7.lyt --output $klayout_tech --reference-dir $final_dir \
-  --lef-files {*}$lef_files >@ stdout
-set cell_layouts [glob $platform_dir/gds/asap7sc7p5t_28_{L,SL,R}_220121a.gds]
-exec env GDS_ALLOW_EMPTY=fakeram.* klayout -zz -rd design_name=$design -rd in_def=[stage_file final def] \
-  -rd in_files=$cell_layouts -rd seal_file= -rd out_file=[stage_file final gds] -rd tech_file=$klayout_tech \
-  -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+stream_gds [stage_file final def] [stage_file final gds]
 
 # TIMING
 log_step "extraction"
