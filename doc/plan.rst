@@ -762,6 +762,31 @@ sit beside its pin. The output span ends west of the keep-out. ``clk`` enters at
 the middle of the west edge. Signals route on M1 to M7, and M8 and M9 carry
 power only.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a248ca1, the source of every run from r01 on. No
+run since has called for an RTL change. From the freeze on, these are fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - die
+     - 219.51 x 146.34 um, 32,123.1 um2, origin at the south-west corner
+   * - core
+     - 217.35 x 144.18 um, 31,337.5 um2, 1.08 um inside the die on every side
+   * - pins
+     - as in the table above: sides, spans, order by bus and bit, layers M5
+       (north and south) and M4 (west)
+   * - keep-out
+     - x 199.5 to 219.5, y 0 to 20
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and must keep the outline and the pins.
+
 
 Power grid
 ==========
