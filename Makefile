@@ -26,7 +26,7 @@ SDC ?= constraints/$(DESIGN)_func.sdc
 export NETLIST
 export SDC
 
-.PHONY: all synth floorplan pdn place stitch cts grt route final views bench reset-check early check cases ci signoff \
+.PHONY: all synth floorplan pdn place stitch cts grt route eco final views bench reset-check early check cases ci signoff \
 	signoff-run scan-check clock-report vt-mix check-final rf-port-slack cell-count \
 	check-faults-early check-faults-final picture utilization clean
 
@@ -96,10 +96,16 @@ route: grt
 	  $(LATE_SETUP) flow/$(DESIGN)/route.tcl $(SDC) $(BUILD)/grt/inputs.sha256,\
 	  env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/route.tcl)
 
-final: route
+# Repair on the extracted wires, and the routing of what it changed.
+eco: route
+	$(call run_stage,eco,$(BUILD)/eco/$(DESIGN).odb,\
+	  $(LATE_SETUP) flow/lib/finish.tcl flow/$(DESIGN)/eco.tcl $(SDC) $(BUILD)/route/inputs.sha256,\
+	  env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl)
+
+final: eco
 	$(call run_stage,final,$(BUILD)/final/$(DESIGN).gds,\
 	  $(LATE_SETUP) flow/lib/finish.tcl flow/$(DESIGN)/final.tcl scripts/rf_port_slack.tcl scripts/layout_picture.py $(SDC) \
-	    $(BUILD)/route/inputs.sha256,\
+	    $(BUILD)/eco/inputs.sha256,\
 	  $(OPENROAD) flow/$(DESIGN)/final.tcl)
 
 # Each corner's views come from a session of its own, so that no model mixes corners.
@@ -139,7 +145,7 @@ picture: place
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, so one run reports all of them.
-CI_STEPS := bench reset-check synth floorplan pdn place early check
+CI_STEPS := bench reset-check synth floorplan pdn place early check check-faults-early
 
 ci:
 	@passed=0; failed=0; \

@@ -67,26 +67,164 @@ proc stream_gds {def gds} {
 }
 
 # NAMES
-# insert_buffer gives a buffer and its output net the same name when both are asked for, and
-# Verilog has one name space for nets and instances in a module. Each such buffer is renamed.
-proc separate_instance_names {} {
-  set block [ord::get_db_block]
-  set net_names [dict create]
-  foreach net [$block getNets] {
-    dict set net_names [$net getName] 1
+# Verilog has one name space for nets, ports and instances in a module. insert_buffer gives a buffer
+# and its output net the same name when both are asked for, and a net keeps the name of the port it
+# served after the scan restitch moves that port to another net. Such instances and nets are renamed.
+proc unused_name {block base} {
+  set suffix 0
+  while {[$block findNet ${base}_$suffix] ne "NULL" || [$block findInst ${base}_$suffix] ne "NULL"
+         || [$block findBTerm ${base}_$suffix] ne "NULL"} {
+    incr suffix
   }
-  set renamed 0
+  return ${base}_$suffix
+}
+
+proc separate_names {} {
+  set block [ord::get_db_block]
+  set nets 0
+  foreach net [$block getNets] {
+    set port [$block findBTerm [$net getName]]
+    if {$port ne "NULL" && [$port getNet] ne $net} {
+      $net rename [unused_name $block [string map {[ _ ] {}} [$net getName]]_net]
+      incr nets
+    }
+  }
+  set instances 0
   foreach instance [$block getInsts] {
+    if {[$block findNet [$instance getName]] ne "NULL"} {
+      $instance rename [unused_name $block [$instance getName]_cell]
+      incr instances
+    }
+  }
+  puts "names: $nets nets renamed apart from ports, $instances instances apart from nets"
+}
+
+# ECO
+# The master and location of every instance, to find what a repair changed.
+proc instance_snapshot {} {
+  set snapshot [dict create]
+  foreach instance [[ord::get_db_block] getInsts] {
+    dict set snapshot [$instance getName] [list [[$instance getMaster] getName] {*}[$instance getLocation]]
+  }
+  return $snapshot
+}
+
+proc changed_instances {snapshot} {
+  set changed {}
+  foreach instance [[ord::get_db_block] getInsts] {
     set name [$instance getName]
-    if {![dict exists $net_names $name]} {
+    set now [list [[$instance getMaster] getName] {*}[$instance getLocation]]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $now} {
+      lappend changed $instance
+    }
+  }
+  return $changed
+}
+
+# Only new and resized cells may move in legalization, so the routed neighbours keep their wires.
+proc place_changed_cells {changed} {
+  set movable [dict create]
+  foreach instance $changed {
+    dict set movable [$instance getName] 1
+  }
+  set locked {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[$instance getPlacementStatus] eq "PLACED" && ![dict exists $movable [$instance getName]]} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  }
+  detailed_placement
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+}
+
+# The wires of every signal net on a changed cell are removed, so the router draws them anew.
+proc unroute_nets_of {instances} {
+  set nets [dict create]
+  foreach instance $instances {
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $nets]
+}
+
+# GRID LANDINGS
+# The M5 to M8 stacks of the grid land on M6 across the whole 1.6 um of an M8 strap, and M6 may be
+# at most 640 nm wide across its direction (M6.W.2 in the layout deck). The V5 and V6 arrays are cut
+# to a few rows at the centre of each stack, and the M6 fill between them shrinks to match. Only
+# supply shapes get smaller, so no signal wire comes closer to them.
+proc narrow_grid_landings {layer max_width rows} {
+  set block [ord::get_db_block]
+  set tech_layer [[[$block getDb] getTech] findLayer $layer]
+  set replaced [dict create]
+  set half 0
+  foreach via [$block getVias] {
+    if {![$via hasParams]} {
       continue
     }
-    set suffix 0
-    while {[dict exists $net_names ${name}_cell$suffix] || [$block findInst ${name}_cell$suffix] ne "NULL"} {
-      incr suffix
+    set params [$via getViaParams]
+    set touches [expr {[[$params getBottomLayer] getName] eq $layer || [[$params getTopLayer] getName] eq $layer}]
+    if {!$touches || [$params getNumCutRows] <= $rows} {
+      continue
     }
-    $instance rename ${name}_cell$suffix
-    incr renamed
+    $params setNumCutRows $rows
+    set narrow [odb::dbVia_create $block [$via getName]_rows$rows]
+    if {[$via getViaGenerateRule] ne "NULL"} {
+      $narrow setViaGenerateRule [$via getViaGenerateRule]
+    }
+    $narrow setViaParams $params
+    foreach box [$narrow getBoxes] {
+      if {[$box getTechLayer] eq $tech_layer} {
+        set half [expr {max($half, [$box yMax])}]
+      }
+    }
+    dict set replaced [$via getName] $narrow
   }
-  puts "names: $renamed instances renamed apart from their nets"
+  if {2 * $half > [ord::microns_to_dbu $max_width]} {
+    utl::error FLW 54 "$rows rows of cuts still make a $layer landing of [ord::dbu_to_microns [expr {2 * $half}]] um"
+  }
+
+  set vias 0
+  set shapes 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL" || ![dict exists $replaced [$via getName]]} {
+            continue
+          }
+          lassign [$box getViaXY] x y
+          set shape [$box getWireShapeType]
+          odb::dbSBox_destroy $box
+          odb::dbSBox_create $swire [dict get $replaced [$via getName]] $x $y $shape
+          incr vias
+        } elseif {[$box getTechLayer] eq $tech_layer && [$box getDY] > [ord::microns_to_dbu $max_width]} {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          set left [$box xMin]
+          set right [$box xMax]
+          set shape [$box getWireShapeType]
+          odb::dbSBox_destroy $box
+          odb::dbSBox_create $swire $tech_layer $left [expr {$centre - $half}] $right [expr {$centre + $half}] $shape
+          incr shapes
+        }
+      }
+    }
+  }
+  puts "grid landings: [dict size $replaced] via definitions narrowed to $rows rows, $vias vias and $shapes $layer shapes replaced"
 }
