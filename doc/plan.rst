@@ -357,10 +357,9 @@ or 1), and all slots of the band are released. Without the marker the search
 would wait for rows that never come, the slots would stay busy, and the input
 would hang after four blocks.
 
-A band start that fails its own check (shot not 1, or tlast set) while
-``BAND_TILES`` is not 0 is treated as a band cut at block 0. Block 0 is given a
-slot and marked aborted, and the input returns to SYNC without starting a band
-on that beat.
+A band start that fails its own check (shot not 1, or tlast set), taken in
+SYNC, starts no band and takes no slot. It adds 1 to ``DISCARD_COUNT``, and the
+input stays in SYNC.
 
 A core reset clears all busy bits and tags and drops all tiles in flight.
 

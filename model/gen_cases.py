@@ -557,6 +557,21 @@ def framing():
     errors += 2
     good()
 
+    # wrong shot in block 0
+    cut = blocks()
+    cut[0][20], cut[0][21] = cut[0][21], cut[0][20]
+    case.add(cut[0])
+    expected.append(0)
+    errors += 1
+    good()
+
+    # band starts in quick succession, each cutting the last in block 0
+    for _ in range(4):
+        case.add(blocks()[0][:3])
+    expected += [0] * 4
+    errors += 4
+    good()
+
     # Choose the threshold on the bands before the band-start errors, so that their beats do not
     # depend on the scenes that follow.
     case.write("SAD_THRESHOLD", 0xFFFF, beat=0)
