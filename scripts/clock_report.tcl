@@ -57,10 +57,11 @@ proc statistics {values} {
   return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
+# SRAM macros by timer name
 set macros {}
 foreach instance [[ord::get_db_block] getInsts] {
   if {[[$instance getMaster] isBlock]} {
-    lappend macros [$instance getName]
+    lappend macros [get_full_name [sta::find_instance [$instance getName]]]
   }
 }
 
@@ -91,10 +92,16 @@ foreach clock [dict keys $clock_periods] {
     cannot_measure "clk reaches [llength $memories] of [llength $macros] SRAM clock pins"
   }
 
-  # Before the tree, the port's own net carries the flops.
+  # Before the tree, the port's own net carries the flops. The database escapes the brackets in
+  # a name (q\[3\]) and the timer does not (q[3]), so each instance is compared by its timer name.
   set on_port 0
   foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
-    if {[dict exists $latency [[$iterm getInst] getName]]} {
+    set name [[$iterm getInst] getName]
+    set instance [sta::find_instance $name]
+    if {$instance eq "NULL"} {
+      cannot_measure "the timer has no instance $name on the $clock port's net"
+    }
+    if {[dict exists $latency [get_full_name $instance]]} {
       incr on_port
     }
   }

@@ -62,3 +62,21 @@ puts [format "target:       %.0f%% utilization, %.0f um2 of core" [expr {100 * $
 puts [format "die:          %.2f x %.2f um (core %.2f x %.2f)" $die_width $die_height \
   [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 puts [format "utilization:  %.1f%%" [expr {100 * $utilization}]]
+
+# FROZEN OUTLINE
+# The outline is fixed at RTL freeze, so a later synthesis is judged at that outline, against the
+# same 48 +/- 4 points as the floorplan check.
+set channel [open flow/crabapple_psm/floorplan.tcl]
+set floorplan [read $channel]
+close $channel
+if {![regexp {set die_width ([\d.]+)} $floorplan -> fixed_width] || ![regexp {set die_height ([\d.]+)} $floorplan -> fixed_height]} {
+  error "no die size in flow/crabapple_psm/floorplan.tcl"
+}
+set fixed_utilization [expr {($cell_area + $macro_area) / (($fixed_width - $margin) * ($fixed_height - $margin))}]
+puts [format "fixed outline: %.2f x %.2f um, %.1f%% utilization" $fixed_width $fixed_height [expr {100 * $fixed_utilization}]]
+if {abs($fixed_utilization - $target) > 0.04} {
+  puts [format "utilization: FAIL, %.1f%% at the fixed outline is outside %.0f +/- 4%%" \
+    [expr {100 * $fixed_utilization}] [expr {100 * $target}]]
+  exit 1
+}
+puts "utilization: PASS"
