@@ -187,7 +187,7 @@ check-final: final
 
 rf-port-slack: final
 	DATABASE=$(BUILD)/final/$(DESIGN).odb SPEF=$(BUILD)/final/$(DESIGN).spef CLOCK_TREE_BUILT=1 \
-	  $(OPENROAD) scripts/rf_port_slack.tcl
+	  bash scripts/rf_port_check.sh
 
 cell-count: views
 	tclsh scripts/cell_count.tcl $(BUILD)/views/$(DESIGN).v

@@ -7,7 +7,7 @@ source flow/crabapple_psm/scan.tcl
 begin_stage final
 load_clocked_stage eco
 separate_names
-narrow_grid_landings M6 0.64 7
+narrow_grid_landings {M6 M7} M6 0.64 7
 
 # FILL
 # Decap cells first, then plain fillers. Their M1 shapes are safe after routing, because no signal

@@ -162,10 +162,11 @@ proc unroute_nets_of {instances} {
 
 # GRID LANDINGS
 # The M5 to M8 stacks of the grid land on M6 across the whole 1.6 um of an M8 strap, and M6 may be
-# at most 640 nm wide across its direction (M6.W.2 in the layout deck). The V5 and V6 arrays are cut
-# to a few rows at the centre of each stack, and the M6 fill between them shrinks to match. Only
+# at most 640 nm wide across its direction (M6.W.2 in the layout deck). The V5, V6 and V7 arrays
+# are cut to a few rows at the centre of each stack, all three alike, because the M7 of one via
+# gives the cuts of the next their end enclosure (V7.M7.EN.1). The M6 fill shrinks to match. Only
 # supply shapes get smaller, so no signal wire comes closer to them.
-proc narrow_grid_landings {layer max_width rows} {
+proc narrow_grid_landings {via_layers layer max_width rows} {
   set block [ord::get_db_block]
   set tech_layer [[[$block getDb] getTech] findLayer $layer]
   set replaced [dict create]
@@ -175,7 +176,7 @@ proc narrow_grid_landings {layer max_width rows} {
       continue
     }
     set params [$via getViaParams]
-    set touches [expr {[[$params getBottomLayer] getName] eq $layer || [[$params getTopLayer] getName] eq $layer}]
+    set touches [expr {[[$params getBottomLayer] getName] in $via_layers || [[$params getTopLayer] getName] in $via_layers}]
     if {!$touches || [$params getNumCutRows] <= $rows} {
       continue
     }
