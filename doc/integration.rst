@@ -7,9 +7,13 @@ has two clocks, two resets, a 256-bit input stream from the tile fetcher, a
 128-bit output stream to the image back end, a register port and 24 scan chains.
 The ports and their behaviour are given in the interface specification.
 
-The outline and the pin placement are fixed at RTL freeze and do not change
-after that. They have not been declared yet. The figures below are the planned
-ones.
+The outline and the pin placement are fixed at RTL freeze (design
+specification, section RTL freeze). The die is 219.51 x 146.34 um, with its
+origin at the south-west corner and the monitor keep-out in the south-east
+20 x 20 um. The input stream pins lie on the north edge, the output stream pins
+on the south edge, and the register port, clocks, resets and scan ports on the
+west edge. The supply pins are the vertical M9 straps, 1.6 um wide, with VDD and
+VSS alternating every 10.8 um (one pair every 21.6 um).
 
 
 Views
