@@ -6,6 +6,9 @@ NUM_THREADS ?= 8
 ROUTE_THREADS ?= 12
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTHON_EXE ?= python3
+export PYTHON_EXE
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 export BUILD_DIR := $(BUILD)
 export SYNTH_DIR := $(BUILD)/synth
@@ -104,7 +107,7 @@ eco: route
 
 final: eco
 	$(call run_stage,final,$(BUILD)/final/$(DESIGN).gds,\
-	  $(LATE_SETUP) flow/lib/finish.tcl flow/$(DESIGN)/final.tcl scripts/rf_port_slack.tcl scripts/layout_picture.py $(SDC) \
+	  $(LATE_SETUP) flow/lib/finish.tcl flow/$(DESIGN)/final.tcl scripts/rf_port_slack.tcl scripts/routed_picture.py $(SDC) \
 	    $(BUILD)/eco/inputs.sha256,\
 	  $(OPENROAD) flow/$(DESIGN)/final.tcl)
 

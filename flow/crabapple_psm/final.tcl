@@ -44,5 +44,5 @@ report_stage_timing final
 report_register_file_ports final $spef
 
 log_step "layout picture"
-exec $::env(PYTHON_EXE) scripts/layout_picture.py [stage_file final def] [stage_file final png] >@ stdout
+exec $::env(PYTHON_EXE) scripts/routed_picture.py [stage_file final gds] [stage_file final png] >@ stdout
 end_stage
