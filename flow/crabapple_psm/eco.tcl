@@ -18,8 +18,8 @@ puts [timing_line "routed"]
 log_step "repair"
 set snapshot [instance_snapshot]
 repair_design
-repair_timing -setup -setup_margin 3 -repair_tns 100
-repair_timing -hold -hold_margin 3
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
 set changed [changed_instances $snapshot]
 puts "eco: [llength $changed] instances new, resized or moved by repair"
 
