@@ -99,16 +99,18 @@ route: grt
 	  $(LATE_SETUP) flow/$(DESIGN)/route.tcl $(SDC) $(BUILD)/grt/inputs.sha256,\
 	  env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/route.tcl)
 
-# Repair on the extracted wires, and the routing of what it changed.
+# Repair on the extracted wires, and the routing of what it changed. Not yet part of the chain to
+# final: its detailed route on the routed database reported 744,269 markers at 40% of its first
+# pass (run r07a), and was stopped.
 eco: route
 	$(call run_stage,eco,$(BUILD)/eco/$(DESIGN).odb,\
 	  $(LATE_SETUP) flow/lib/finish.tcl flow/$(DESIGN)/eco.tcl $(SDC) $(BUILD)/route/inputs.sha256,\
 	  env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl)
 
-final: eco
+final: route
 	$(call run_stage,final,$(BUILD)/final/$(DESIGN).gds,\
 	  $(LATE_SETUP) flow/lib/finish.tcl flow/$(DESIGN)/final.tcl scripts/rf_port_slack.tcl scripts/routed_picture.py $(SDC) \
-	    $(BUILD)/eco/inputs.sha256,\
+	    $(BUILD)/route/inputs.sha256,\
 	  $(OPENROAD) flow/$(DESIGN)/final.tcl)
 
 # Each corner's views come from a session of its own, so that no model mixes corners.

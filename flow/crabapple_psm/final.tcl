@@ -5,7 +5,7 @@ source flow/crabapple_psm/setup.tcl
 source flow/crabapple_psm/scan.tcl
 
 begin_stage final
-load_clocked_stage eco
+load_clocked_stage route
 separate_names
 narrow_grid_landings {M6 M7} M6 0.64 7
 

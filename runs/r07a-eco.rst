@@ -1,0 +1,38 @@
+==========================
+r07a: ECO on routed wires
+==========================
+
+The ECO stage (``flow/crabapple_psm/eco.tcl``, commit cecb0d4) on the r06
+routed database: extraction, then ``repair_design`` and setup and hold repair
+with 5 ps margins on the extracted wires, placement of the changed cells with
+all others locked, their nets unrouted, an incremental global route, and a
+detailed route. It did not finish.
+
+Figures from ``build/crabapple_psm/eco/eco.log``::
+
+    timing routed: setup WNS 24.9 ps TNS 0.0 ps at SS, hold WNS 1.8 ps TNS 0.0 ps at FF
+    [INFO RSZ-0034] Found 10 slew violations.
+    [INFO RSZ-0038] Inserted 15 buffers in 10 nets.
+    [INFO RSZ-0046] Found 10 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    eco: 25 instances new, resized or moved by repair
+    eco: 43 nets unrouted around 25 instances
+        Completing 20% with 0 violations.
+        elapsed time = 00:09:14, memory = 23623.41 (MB).
+        Completing 30% with 744269 violations.
+        elapsed time = 00:12:39, memory = 26269.19 (MB).
+        Completing 40% with 744269 violations.
+        elapsed time = 00:18:56, memory = 26773.32 (MB).
+
+The repair itself was small: 15 buffers for 10 slew violations, and 10 hold
+buffers that took the worst hold endpoint from +1.8 to +5.1 ps. The detailed
+route of the 43 unrouted nets, however, reported 744,269 markers within the
+first 30% of its first pass, on nets the ECO had not touched (``net4457``,
+``scan_en_tree_0_606759``). A pass with that many markers would have taken
+hours, so the run was stopped. The cause was not found. The incremental global
+route ran in a session that had read the routed database, not the one that
+made the guides, and printed nothing. That is the first thing to check.
+
+The stage stays in the Makefile as ``make eco``, outside the chain to the final
+stage, which now reads the routed database of r06 unchanged. The slew and hold
+findings above stand as they are in the sign-off run (r07).
