@@ -5,11 +5,32 @@ source flow/crabapple_psm/setup.tcl
 source flow/crabapple_psm/scan.tcl
 
 begin_stage eco
-load_clocked_stage route
 
-# ROUTED TIMING
+# NAMES AND PARASITICS
+# Extraction drops the router's patches from the wires in memory, so it runs in a session of its
+# own on a copy that is saved first. The names are separated before, so that the SPEF reads whole.
+set named_database [stage_report eco named.odb]
+set named_spef [stage_report eco named.spef]
+if {[info exists ::env(ECO_EXTRACTION)]} {
+  set ::clock_tree_built 1
+  load_stitched_stage route
+  separate_names
+  write_db $named_database
+  define_process_corner -ext_model_index 0 $::platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $named_spef
+  exit
+}
 log_step "extraction"
-extract_routed_parasitics eco
+exec env ECO_EXTRACTION=1 openroad -no_init -exit flow/crabapple_psm/eco.tcl >@ stdout 2>@ stderr
+
+set ::clock_tree_built 1
+read_db $named_database
+prepare_design
+release_scan_enable
+foreach scene {SS FF} {
+  read_spef -corner $scene $named_spef
+}
 puts [timing_line "routed"]
 
 # REPAIR
@@ -17,6 +38,7 @@ puts [timing_line "routed"]
 # sign-off's own extraction.
 log_step "repair"
 set snapshot [instance_snapshot]
+buffer_bare_ports BUFx4_ASAP7_75t_L {clk cfg_clk}
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5

@@ -229,3 +229,30 @@ proc narrow_grid_landings {via_layers layer max_width rows} {
   }
   puts "grid landings: [dict size $replaced] via definitions narrowed to $rows rows, $vias vias and $shapes $layer shapes replaced"
 }
+
+# PORT BUFFERS
+# Every signal port must meet a buffer first. The clock ports already drive their trunk buffers,
+# and the scan outputs lost theirs when the chains were restitched after the tree.
+proc buffer_bare_ports {buffer clock_ports} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -buffer_name port_buffer_$count \
+      -net_name port_net_$count
+    incr count
+  }
+  puts "port buffers: $count ports buffered"
+}
