@@ -59,6 +59,12 @@ set_input_delay {*}$config -min 0 $config_inputs
 set_output_delay {*}$config -max $port_delay $config_outputs
 set_output_delay {*}$config -min 0 $config_outputs
 
+# RESETS
+# The tester holds both reset pins inactive through the shift, and scan_mode takes the domains' resets
+# straight from the pins, so the first stage of each reset synchronizer captures nothing that is used.
+# Hold to those two stages is cut, as in mission mode.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] -to [get_cells {u_rst_sync.meta_q* u_cfg_rst_sync.meta_q*}]
+
 # CROSSINGS
 # No chain mixes the clocks, so the bridge's paths between them carry nothing while shifting. They keep the
 # mission mode's bound of one core period (943 ps), and hold is cut because the two trees are not balanced
