@@ -30,7 +30,7 @@ export NETLIST
 export SDC
 
 .PHONY: all synth floorplan pdn place stitch cts grt route eco final views bench reset-check early check cases ci signoff \
-	signoff-run scan-check clock-report vt-mix check-final rf-port-slack cell-count \
+	signoff-run scan-check clock-report vt-mix rf-port-slack cell-count \
 	check-faults-early check-faults-final picture utilization clean
 
 all: final
@@ -167,7 +167,7 @@ ci:
 # Rebuilds whatever changed up to GDS and the hand-off views, then runs the sign-off command and the
 # project's own checks. Every step runs even when an earlier one fails. RECORD=1 renews
 # runs/signoff.csv with this run's figures.
-SIGNOFF_STEPS := signoff-run scan-check reset-check vt-mix check-final utilization rf-port-slack \
+SIGNOFF_STEPS := signoff-run scan-check reset-check vt-mix check utilization rf-port-slack \
 	cell-count clock-report check-faults-early check-faults-final
 
 signoff: views
@@ -186,9 +186,6 @@ signoff-run: views
 
 vt-mix: final
 	DATABASE=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/vt_mix.tcl
-
-check-final: final
-	CHECK_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
 
 rf-port-slack: final
 	DATABASE=$(BUILD)/final/$(DESIGN).odb SPEF=$(BUILD)/final/$(DESIGN).spef CLOCK_TREE_BUILT=1 \

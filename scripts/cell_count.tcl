@@ -17,7 +17,8 @@ set macros 0
 while {[gets $channel line] >= 0} {
     if {[regexp {^\s*module\s+crabapple_psm\s*\(} $line]} { set top_seen 1 }
     if {[regexp {^\s*endmodule} $line]} { set end_seen 1 }
-    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\($} $line -> cell instance]} continue
+    # Yosys ends an instance line at the open parenthesis, OpenROAD writes the first pin after it.
+    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((\.|$)} $line -> cell instance]} continue
     if {$cell eq "module"} continue
     incr total
     switch -glob $cell {

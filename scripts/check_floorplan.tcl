@@ -37,6 +37,25 @@ proc covers {outer inner} {
   return [expr {$ox0 <= $ix0 + 1e-6 && $oy0 <= $iy0 + 1e-6 && $ox1 >= $ix1 - 1e-6 && $oy1 >= $iy1 - 1e-6}]
 }
 
+# The wire segments of a net, each as its routing level and box in um.
+proc wire_segments {wire} {
+  set segments {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        lappend segments [list [[$path_shape cget -layer] getRoutingLevel] [microns [$shape xMin]] [microns [$shape yMin]] \
+          [microns [$shape xMax]] [microns [$shape yMax]]]
+      }
+    }
+  }
+  return $segments
+}
+
 lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set die_width [expr {$die_x1 - $die_x0}]
@@ -100,14 +119,13 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} { continue }
-      set level [[$shape getTechLayer] getRoutingLevel]
-      if {$level <= 4 && [overlaps [list [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]] $keepout]} {
-        lappend wired [$net getName]
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach segment [wire_segments $wire] {
+    if {[lindex $segment 0] <= 4 && [overlaps [lrange $segment 1 4] $keepout]} {
+      lappend wired [$net getName]
+      break
     }
   }
 }
@@ -293,9 +311,9 @@ foreach bterm [$block getBTerms] {
 foreach net [$block getNets] {
   set supply [expr {[$net getSigType] in {POWER GROUND}}]
   if {!$supply && [$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-        lappend layer_faults "[$net getName] is routed on [[$shape getTechLayer] getName]"
+    foreach segment [wire_segments [$net getWire]] {
+      if {[lindex $segment 0] > 7} {
+        lappend layer_faults "[$net getName] is routed above M7"
         break
       }
     }
