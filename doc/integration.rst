@@ -19,40 +19,47 @@ VSS alternating every 10.8 um (one pair every 21.6 um).
 Views
 =====
 
-``make`` builds all views from a clean checkout with the installed tools. None
-of them has been produced yet.
+``make views`` builds every view from a clean checkout with the installed
+tools, under ``build/crabapple_psm/``. The views of run r07 come from the flow
+of commit ab4804e.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 52 24
+   :widths: 22 38 40
 
    * - view
+     - file
      - contents
-     - status
    * - GDS
-     - final layout
-     - not yet produced
+     - ``final/crabapple_psm.gds``
+     - final layout, standard cells as instances, SRAMs as empty cells
    * - LEF
-     - abstract with pins, supply straps and obstructions
-     - not yet produced
+     - ``views/crabapple_psm.lef``
+     - abstract with pins, M9 supply pins and obstructions, cut around the
+       monitor keep-out on M1 to M4
    * - Liberty, SS
+     - ``views/crabapple_psm_SS.lib``
      - timing model at SS, 0.63 V, 100 C
-     - not yet produced
    * - Liberty, FF
+     - ``views/crabapple_psm_FF.lib``
      - timing model at FF, 0.77 V, 0 C
-     - not yet produced
    * - netlist
-     - final Verilog netlist with the stitched scan chains
-     - not yet produced
+     - ``views/crabapple_psm.v``
+     - final Verilog netlist with the stitched scan chains, without fill and
+       tap cells
    * - SPEF
-     - extracted parasitics of the final layout
-     - not yet produced
+     - ``views/crabapple_psm_SS.spef``, ``_FF.spef``
+     - extracted parasitics; the platform has one set of extraction rules, so
+       the two files are the same
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-     - not yet produced
+     - ``views/crabapple_psm_func.sdc``, ``_shift.sdc``
+     - constraints of the two modes, with the port budgets resolved against
+       this layout
 
-The SRAM macros inside have a typical-only abstract model. Timing figures in the
-Liberty views that rest on SRAM paths are estimates.
+Each Liberty model is written in a session that loads its own corner alone,
+from the functional constraints without ``set_driving_cell``. The SRAM macros
+inside have a typical-only abstract model, so timing figures that rest on SRAM
+paths are estimates.
 
 
 Clocks and budgets

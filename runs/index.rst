@@ -74,9 +74,59 @@ ideal and wires are estimated from placement.
      - n/a
      - 56.0% (cells 8,733 um2), 61,670 instances
 
+   * - r05
+     - 19f369e
+     - balanced clock tree and global route
+     - +10.0
+     - 0
+     - +8.0 (FF)
+     - 0
+     - n/a
+     - 54.6% (cells 8,278 um2), 56,388 instances
+   * - r06
+     - 18aaec8
+     - detailed route
+     - +24.9
+     - 0
+     - +1.8 (FF)
+     - n/a
+     - 0 (router)
+     - 54.6%
+   * - r07a
+     - cecb0d4
+     - ECO on the routed database
+     - stopped
+     - n/a
+     - n/a
+     - n/a
+     - 744,269 router markers at 30% of the first pass
+     - n/a
+   * - r07
+     - ab4804e
+     - final, views, whole sign-off
+     - +24.9 (signoff)
+     - 0
+     - +1.8 func (FF), -91.7 shift (SS)
+     - n/a
+     - 0 beyond stock (66 of 330 windows)
+     - 54.6%, 8,143 um2 of cells, 51,772 cells
+   * - r07b
+     - 5f01d70
+     - ECO with its own extraction session
+     - not finished
+     - n/a
+     - n/a
+     - n/a
+     - 2,820 router markers at 90% of the first pass
+     - 182 port buffers, 5 slew and 10 hold buffers added
+
 Records:
 
 * `r01-trial-synthesis.rst`
 * `r02-placement.rst` (with r02a and r02b)
 * `r03-clock-tree.rst` (with r03a)
 * `r04-global-route.rst`
+* `r05-balanced-tree.rst`
+* `r06-detailed-route.rst`
+* `r07-signoff.rst`
+* `r07a-eco.rst` (with r07b)

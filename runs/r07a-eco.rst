@@ -36,3 +36,32 @@ made the guides, and printed nothing. That is the first thing to check.
 The stage stays in the Makefile as ``make eco``, outside the chain to the final
 stage, which now reads the routed database of r06 unchanged. The slew and hold
 findings above stand as they are in the sign-off run (r07).
+
+r07b: ECO with its own extraction session
+=========================================
+
+The second version of the stage (commit 5f01d70) saves the routed database
+with its names separated, extracts it in a session of its own, and reads that
+SPEF whole into each corner, so that the router's patches stay in the database
+that is repaired. It also buffers every signal port whose net reaches a cell
+other than a buffer, which the sign-off run r07 asked for on 15 ports.
+
+Figures from ``build/crabapple_psm/eco/eco.log``::
+
+    names: 15 nets renamed apart from ports, 444 instances apart from nets
+    timing routed: setup WNS 24.9 ps TNS 0.0 ps at SS, hold WNS 1.8 ps TNS 0.0 ps at FF
+    port buffers: 182 ports buffered
+    [INFO RSZ-0034] Found 7 slew violations.
+    [INFO RSZ-0038] Inserted 5 buffers in 7 nets.
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    eco: 197 instances new, resized or moved by repair
+    eco: 392 nets unrouted around 197 instances
+        Completing 30% with 1370 violations.
+        Completing 90% with 2820 violations.
+        elapsed time = 00:42:01, memory = 25132.44 (MB).
+
+The SPEF now reads without missing pins, and the first pass of the route no
+longer reports hundreds of thousands of markers, which points at the dropped
+patches as the cause of r07a. The port rule buffered 182 ports where sign-off
+named 15, and why it took the other 167 was not traced. A detailed route pass
+over the whole design takes about 45 minutes even for 392 nets.
