@@ -100,8 +100,8 @@ route: grt
 	  env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/route.tcl)
 
 # Repair on the extracted wires, and the routing of what it changed. Not yet part of the chain to
-# final: its first run stopped with 744,269 markers (run r07a), and its second was not finished
-# when the sign-off run r07 was made from the routed database.
+# final: its first run stopped with 744,269 markers (run r07a), and its second with 3,230 after its
+# first pass (r07b).
 eco: route
 	$(call run_stage,eco,$(BUILD)/eco/$(DESIGN).odb,\
 	  $(LATE_SETUP) flow/lib/finish.tcl flow/$(DESIGN)/eco.tcl $(SDC) $(BUILD)/route/inputs.sha256,\

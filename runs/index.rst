@@ -113,11 +113,11 @@ ideal and wires are estimated from placement.
    * - r07b
      - 5f01d70
      - ECO with its own extraction session
-     - not finished
+     - stopped
      - n/a
      - n/a
      - n/a
-     - 2,820 router markers at 90% of the first pass
+     - 3,230 router markers after the first pass (2,258 on M1)
      - 182 port buffers, 5 slew and 10 hold buffers added
 
 Records:

@@ -56,12 +56,18 @@ Figures from ``build/crabapple_psm/eco/eco.log``::
     [INFO RSZ-0032] Inserted 10 hold buffers.
     eco: 197 instances new, resized or moved by repair
     eco: 392 nets unrouted around 197 instances
-        Completing 30% with 1370 violations.
-        Completing 90% with 2820 violations.
-        elapsed time = 00:42:01, memory = 25132.44 (MB).
+    [INFO DRT-0199]   Number of violations = 3230.
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     M6     V6
+    Metal Spacing     2258    885      4      0      3      0      0      0      0
+    [INFO DRT-0267] cpu time = 07:47:08, elapsed time = 00:46:29, memory = 23415.17 (MB), peak = 25736.00 (MB)
 
 The SPEF now reads without missing pins, and the first pass of the route no
 longer reports hundreds of thousands of markers, which points at the dropped
-patches as the cause of r07a. The port rule buffered 182 ports where sign-off
-named 15, and why it took the other 167 was not traced. A detailed route pass
-over the whole design takes about 45 minutes even for 392 nets.
+patches as the cause of r07a. It still ended with 3,230 violations, 2,258 of
+them M1 spacing, although no signal routes on M1. That points at the placement
+of the 197 new and resized cells among locked neighbours, which was not
+checked further. The run was stopped five minutes into its second pass, which
+on the full route had taken 48 minutes. The port rule buffered 182 ports where
+sign-off named 15, and why it took the other 167 was not traced either. A
+detailed route pass over the whole design takes about 45 minutes even for 392
+nets.

@@ -60,8 +60,9 @@ Run records are in `runs/`, the open items in `signoff/pending`.
 
 - Slew (27 pins) and port buffers (15 ports), from r07. The ECO stage
   (`make eco`) adds them, with setup and hold repair on the extracted wires,
-  but its first run stopped with 744,269 router markers (r07a) and its second
-  had not finished at this commit (r07b). It stays out of the chain to `final`.
+  but its first run stopped with 744,269 router markers (r07a), and its second
+  left 3,230 after its first pass, 2,258 of them M1 spacing around the cells it
+  placed, and was stopped (r07b). It stays out of the chain to `final`.
 - Clock insertion and skew against the plan's 300 ps and 30 ps.
 - Mutants 25 of 30 against a bar of 26; the five survivors are equivalent at
   the ports as far as the specification goes (reasons in `signoff/pending`).
