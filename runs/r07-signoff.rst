@@ -132,6 +132,12 @@ ports, because the walk follows three cells and the hold-buffer chains on the
 inputs are longer. ``make signoff`` now runs it on the placed database, as CI
 does.
 
+Both groups of bad-input cases were caught on this run's databases (8 of 8
+early, 3 of 3 on the final database, where the clean scan shift passes and a
+scan flop clocked from a tie fails it). ``make signoff`` ended with 7 steps
+passed and 4 failed: the sign-off run, the floorplan check and the cell count
+as above, and the clock report.
+
 After the run, the shift constraints were corrected as described above, and
 ``signoff run --only slack`` with them passed all 36 items (hold in shift mode
 +1.8 ps worst, at FF).

@@ -32,9 +32,9 @@ otherwise.
 | target (the specification's) | measured | run, commit |
 |---|---|---|
 | core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +24.9 ps, func mode; +811 ps in shift mode | r07, ab4804e |
-| hold at FF, 8 ps uncertainty | func: +1.8 ps at FF, +5.8 ps at TT, +10.1 ps at SS. shift: -91.7 ps at SS on `rst_n` into its synchronizer (missed in r07); all 36 slack items pass with the corrected shift constraints (shift hold +1.8 ps at FF) | r07, ab4804e; `--only slack` at 5f01d70 with the constraints of this commit |
+| hold at FF, 8 ps uncertainty | func: +1.8 ps at FF, +5.8 ps at TT, +10.1 ps at SS. shift: -91.7 ps at SS on `rst_n` into its synchronizer (missed in r07); all 36 slack items pass with the corrected shift constraints (shift hold +1.8 ps at FF) | r07, ab4804e; `signoff run --only slack` with the constraints of db4fbac |
 | slew 200 ps, port buffers | 27 pins over at SS (worst 418.6 ps), 15 ports without a buffer (missed, listed) | r07, ab4804e |
-| clock insertion below 300 ps, skew below 30 ps at SS | mean arrival 344 ps, skew 52.7 ps (`signoff`); 337 to 377 ps and 40 ps at the flops in the flow's own report (missed, listed) | r07; r05, 19f369e |
+| clock insertion below 300 ps, skew below 30 ps at SS | 323 to 376 ps at the flops (mean 344 ps), skew 52.7 ps, SRAM clock pins 263 to 314 ps, `scripts/clock_report.tcl` on the extracted final database; `signoff` gives the same mean and skew (missed, listed) | r07, r07 build |
 | port registers near the mean clock arrival | within 25.5 ps (`clocks` passes) | r07 |
 | static IR drop within 3% per rail | 1.79% (12.5 mV), fed at the M9 pin straps | r07 |
 | power of the sustained workload | 63.4 mW, of which 43.5 mW the SRAMs at the specification's figures | r07 |
