@@ -10,9 +10,11 @@ all four shots into full R, G and B. It is one flat ASAP7 hard macro,
 
 ![Routed layout](doc/images/crabapple_psm_routed.png)
 
-Routed and filled layout at commit ab4804e (run r07), metal M2 to M9 drawn
-from the GDS by `scripts/routed_picture.py`: shot buffers in the east, luma
-buffers in the north-west, the M8 and M9 supply mesh over all.
+Routed and filled layout of run r07 (commit ab4804e), metal M2 to M9 drawn
+from its GDS by `scripts/routed_picture.py` of commit 5b0c1e2 or later: the M9
+(dark, vertical) and M8 (grey, horizontal) supply mesh over the signal routing,
+the SRAMs as the open areas of M5 straps (luma buffers north-west, shot
+buffers east), and the monitor keep-out free of M2 to M4 in the south-east.
 
 **Status: not signed off.** The RTL is frozen at commit a248ca1, and the
 outline and pins with it (design specification, section RTL freeze). The whole
