@@ -11,7 +11,7 @@ all four shots into full R, G and B. It is one flat ASAP7 hard macro,
 ![Routed layout](doc/images/crabapple_psm_routed.png)
 
 Routed and filled layout of run r07 (commit ab4804e), metal M2 to M9 drawn
-from its GDS by `scripts/routed_picture.py` of commit 5b0c1e2 or later: the M9
+from its GDS by `scripts/routed_picture.py` (commit 4de0f95): the M9
 (dark, vertical) and M8 (grey, horizontal) supply mesh over the signal routing,
 the SRAMs as the open areas of M5 straps (luma buffers north-west, shot
 buffers east), and the monitor keep-out free of M2 to M4 in the south-east.
