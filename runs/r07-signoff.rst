@@ -139,8 +139,11 @@ passed and 4 failed: the sign-off run, the floorplan check and the cell count
 as above, and the clock report.
 
 After the run, the shift constraints were corrected as described above, and
-``signoff run --only slack`` with them passed all 36 items (hold in shift mode
-+1.8 ps worst, at FF).
+``signoff run --only slack,exceptions,constrained,sdc`` with them passed all
+four (36, 3, 19 and 21 items; hold in shift mode +1.8 ps worst, at FF; 15
+exceptions on 246 endpoints). ``runs/signoff.csv`` holds the figures of r07,
+with those of slack, exceptions and constrained renewed by ``--record`` runs
+on the corrected constraints.
 
 The slew and port-buffer misses are for the ECO stage (r07a and r07b), which
 buffers bare ports and repairs slew and hold on a SPEF read whole. It has not
