@@ -53,7 +53,7 @@ for word in "${@:-early final}"; do
   done
 done
 
-# HELPERS
+# COMMON STEPS
 missed=0
 declare -A clean_done
 
