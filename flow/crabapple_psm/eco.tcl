@@ -8,14 +8,13 @@ begin_stage eco
 
 # NAMES AND PARASITICS
 # Extraction drops the router's patches from the wires in memory, so it runs in a session of its
-# own on a copy that is saved first. The names are separated before, so that the SPEF reads whole.
-set named_database [stage_report eco named.odb]
+# own on a copy that is saved first, as this stage's database until the repair saves it again. The
+# names are separated before, so that the SPEF reads whole.
 set named_spef [stage_report eco named.spef]
 if {[info exists ::env(ECO_EXTRACTION)]} {
-  set ::clock_tree_built 1
-  load_stitched_stage route
+  load_clocked_stage route
   separate_names
-  write_db $named_database
+  save_stage
   define_process_corner -ext_model_index 0 $::platform_dir/rcx_patterns.rules
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $named_spef
@@ -24,10 +23,7 @@ if {[info exists ::env(ECO_EXTRACTION)]} {
 log_step "extraction"
 exec env ECO_EXTRACTION=1 openroad -no_init -exit flow/crabapple_psm/eco.tcl >@ stdout 2>@ stderr
 
-set ::clock_tree_built 1
-read_db $named_database
-prepare_design
-release_scan_enable
+load_clocked_stage eco
 foreach scene {SS FF} {
   read_spef -corner $scene $named_spef
 }
