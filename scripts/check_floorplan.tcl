@@ -37,7 +37,7 @@ proc covers {outer inner} {
   return [expr {$ox0 <= $ix0 + 1e-6 && $oy0 <= $iy0 + 1e-6 && $ox1 >= $ix1 - 1e-6 && $oy1 >= $iy1 - 1e-6}]
 }
 
-# The wire segments of a net, each as its routing level and box in um.
+# The wire segments of a net, each as its routing level, layer and box in um.
 proc wire_segments {wire} {
   set segments {}
   set paths [odb::dbWirePathItr]
@@ -48,7 +48,8 @@ proc wire_segments {wire} {
     while {[$paths getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
       if {![$shape isVia]} {
-        lappend segments [list [[$path_shape cget -layer] getRoutingLevel] [microns [$shape xMin]] [microns [$shape yMin]] \
+        set layer [$path_shape cget -layer]
+        lappend segments [list [$layer getRoutingLevel] [$layer getName] [microns [$shape xMin]] [microns [$shape yMin]] \
           [microns [$shape xMax]] [microns [$shape yMax]]]
       }
     }
@@ -123,7 +124,7 @@ foreach net [$block getNets] {
     continue
   }
   foreach segment [wire_segments $wire] {
-    if {[lindex $segment 0] <= 4 && [overlaps [lrange $segment 1 4] $keepout]} {
+    if {[lindex $segment 0] <= 4 && [overlaps [lrange $segment 2 5] $keepout]} {
       lappend wired [$net getName]
       break
     }
@@ -313,7 +314,7 @@ foreach net [$block getNets] {
   if {!$supply && [$net getWire] ne "NULL"} {
     foreach segment [wire_segments [$net getWire]] {
       if {[lindex $segment 0] > 7} {
-        lappend layer_faults "[$net getName] is routed above M7"
+        lappend layer_faults "[$net getName] is routed on [lindex $segment 1]"
         break
       }
     }
