@@ -72,7 +72,9 @@ Run records are in `runs/`, the open items in `signoff/pending`.
   (`planned_cells` in `signoff/pending`).
 - The floorplan check (`scripts/check_floorplan.tcl`) runs on the placed
   database. On the routed one its port-register walk, which follows at most
-  three cells, stops in the hold-buffer chains on the inputs (286 ports).
+  three cells, stops in the hold-buffer chains on the inputs (286 ports). Its
+  rules on routed wires pass there but have not been shown failing on a bad
+  routed input.
 
 ### Weaknesses known, not yet mended
 
