@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 102000
+cells = 51000
 
 [limits]
 ir_drop_pct = 3
@@ -65,3 +65,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_tile"
 max = 192
+
+[[goal]]
+figure = "die_area_um2"
+min = 32120.0
+max = 32126.0
