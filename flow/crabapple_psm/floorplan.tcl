@@ -1,5 +1,6 @@
 source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/ports.tcl
 source flow/crabapple_psm/setup.tcl
 source flow/crabapple_psm/scan.tcl
 
@@ -107,6 +108,10 @@ replace_scan_flops $scan_twins $scan_enable_port
 foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   repair_tie_fanout -separation 2.0 [lindex [get_lib_pins */$tie] 0]
 }
+
+# PORT BUFFERS
+# The clock ports get their trunk buffers with the tree, and the chain ends theirs at the stitch.
+buffer_signal_ports BUFx4_ASAP7_75t_L {clk cfg_clk scan_in* scan_out*}
 
 report_utilization
 save_stage

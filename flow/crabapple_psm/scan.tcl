@@ -7,6 +7,7 @@ set scan_twins {
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 set scan_enable_port scan_en
+set scan_mode_port scan_mode
 
 # CHAINS
 # Chains never mix clocks, so the clk flops fill chains 0 to 22 and the cfg_clk flops chain 23.

@@ -19,7 +19,9 @@ write_chain_report $chains [stage_report stitch scan_chains.txt]
 # repair_design then mends what the tree and the chains left.
 log_step "scan enable tree"
 set before [count_instances]
-set enable_net [[[[ord::get_db_block] findBTerm $scan_enable_port] getNet] getName]
+set enable_port_net [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
+set enable_buffer [[lindex [$enable_port_net getITerms] 0] getInst]
+set enable_net [[[$enable_buffer findITerm Y] getNet] getName]
 buffer_static_net $enable_net BUFx6f_ASAP7_75t_L 24 10.8
 
 log_step "repair_design"

@@ -52,22 +52,7 @@ proc reorder_scan_chains {plan limit asynchronous_ports band_height} {
       }
     }
 
-    set length [expr {int(ceil([llength $ordered] / double($chains)))}]
-    if {$length > $limit} {
-      utl::error FLW 60 "$clock: [llength $ordered] flops need chains of $length, over the limit of $limit"
-    }
-    for {set chain 0} {$chain < $chains} {incr chain} {
-      set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-      if {$members eq {}} {
-        utl::error FLW 61 "$clock: chain [expr {$first_index + $chain}] is empty"
-      }
-      if {[is_first_stage [lindex $members end] $clock $asynchronous_ports]} {
-        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
-      }
-      set index [expr {$first_index + $chain}]
-      connect_chain $members scan_in\[$index\] scan_out\[$index\]
-      lappend report [list $index $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
-    }
+    lappend report {*}[cut_chains $ordered $clock $chains $first_index $limit $asynchronous_ports]
     puts "chains of $clock: $count clock leaves, [llength $ordered] flops"
   }
   remove_dangling_buffers

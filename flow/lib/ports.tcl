@@ -97,3 +97,37 @@ proc place_port_registers {exempt depth} {
   puts "port registers: [llength $placed] held beside their pins"
   return $placed
 }
+
+# PORT BUFFERS
+# Every signal port meets a buffer first. buffer_ports passes over inputs under case analysis, so
+# each port is buffered by insert_buffer instead. A port that synthesis already buffered is left
+# alone, as is an output held by a tie cell.
+proc buffer_signal_ports {buffer exempt} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [is_exempt [$bterm getName] $exempt]} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$input && [$iterm isInputSignal] && ![string match BUF* $master]} {
+        set bare 1
+      } elseif {!$input && [$iterm isOutputSignal] && ![regexp {^(BUF|TIE)} $master]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set base [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -buffer_name ${base}_port_buffer \
+      -net_name ${base}_port
+    incr count
+  }
+  puts "port buffers: $count ports buffered"
+  return $count
+}

@@ -152,27 +152,8 @@ proc stitch_scan_chains {plan limit asynchronous_ports {band_height 10.8}} {
       lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $flop]
     }
     set flops [lsort -integer -index 1 $flops]
-    set flops [lsort -integer -index 0 $flops]
-    set length [expr {int(ceil([llength $flops] / double($chains)))}]
-    if {$length > $limit} {
-      utl::error FLW 22 "$clock: [llength $flops] flops need chains of $length, over the limit of $limit"
-    }
-
-    for {set chain 0} {$chain < $chains} {incr chain} {
-      set members {}
-      foreach item [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
-        lappend members [lindex $item 2]
-      }
-      if {$members eq {}} {
-        utl::error FLW 23 "$clock: chain [expr {$first_index + $chain}] is empty"
-      }
-      if {[is_first_stage [lindex $members end] $clock $asynchronous_ports]} {
-        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
-      }
-      set index [expr {$first_index + $chain}]
-      connect_chain $members scan_in\[$index\] scan_out\[$index\]
-      lappend report [list $index $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
-    }
+    set ordered [lmap item [lsort -integer -index 0 $flops] {lindex $item 2}]
+    lappend report {*}[cut_chains $ordered $clock $chains $first_index $limit $asynchronous_ports]
   }
   foreach line [lsort -integer -index 0 $report] {
     puts [format "chain %2d %-8s %4d flops, %s to %s" {*}$line]
@@ -180,13 +161,106 @@ proc stitch_scan_chains {plan limit asynchronous_ports {band_height 10.8}} {
   return $report
 }
 
-proc connect_chain {members scan_in scan_out} {
-  set block [ord::get_db_block]
-  set previous [[$block findBTerm $scan_in] getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block $scan_in]
-    [$block findBTerm $scan_in] connect $previous
+# Cuts the ordered flops of one clock into chains of equal length. No chain may end on the first
+# stage of a synchronizer, so the last flop that is none moves to the end of its chain. The register
+# port's read data flops lie side by side and each takes its D from the other clock.
+proc cut_chains {ordered clock chains first_index limit asynchronous_ports} {
+  set length [expr {int(ceil([llength $ordered] / double($chains)))}]
+  if {$length > $limit} {
+    utl::error FLW 22 "$clock: [llength $ordered] flops need chains of $length, over the limit of $limit"
   }
+  set report {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    if {$members eq {}} {
+      utl::error FLW 23 "$clock: chain [expr {$first_index + $chain}] is empty"
+    }
+    set last [expr {[llength $members] - 1}]
+    while {$last > 0 && [is_first_stage [lindex $members $last] $clock $asynchronous_ports]} {
+      incr last -1
+    }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+    set index [expr {$first_index + $chain}]
+    connect_chain $members $index
+    lappend report [list $index $clock [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
+  }
+  return $report
+}
+
+# CHAIN PORTS
+# Each chain starts and ends on a buffer beside its port pins, so that no port meets a flop
+# directly. The buffers and the port nets stay when the chains are stitched again; only the
+# buffers' inner pins move.
+set chain_buffer_master BUFx4_ASAP7_75t_L
+
+proc place_beside_pin {instance bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  set inset [ord::microns_to_dbu 1.5]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] <= [$die xMin]} {
+    set x [expr {[$box xMax] + $inset}]
+  } else {
+    set x [expr {[$box xMin] - $inset - [[$instance getMaster] getWidth]}]
+  }
+  $instance setLocation $x $y
+  $instance setPlacementStatus PLACED
+}
+
+proc chain_buffer {port_name} {
+  return [string map {[ _ ] {}} $port_name]_buffer
+}
+
+# The net that the first flop of a chain takes its scan input from.
+proc chain_input_net {port_name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst [chain_buffer $port_name]]
+  if {$buffer eq "NULL"} {
+    set bterm [$block findBTerm $port_name]
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block $port_name]
+      $bterm connect $port_net
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::chain_buffer_master] [chain_buffer $port_name]]
+    place_beside_pin $buffer $bterm
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect [odb::dbNet_create $block [string map {[ _ ] {}} $port_name]_net]
+  }
+  return [[$buffer findITerm Y] getNet]
+}
+
+# The RTL ties each scan output low until the chains exist. The tie cell and its net go, and the
+# port gets a net of its own behind the chain's output buffer.
+proc chain_output_buffer {port_name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst [chain_buffer $port_name]]
+  if {$buffer ne "NULL"} {
+    return $buffer
+  }
+  set bterm [$block findBTerm $port_name]
+  set old_net [$bterm getNet]
+  if {$old_net ne "NULL"} {
+    set pins [$old_net getITerms]
+    if {[llength $pins] != 1 || [llength [$old_net getBTerms]] != 1
+        || ![string match TIE* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+      utl::error FLW 24 "$port_name: its net [$old_net getName] holds more than a tie cell"
+    }
+    $bterm disconnect
+    odb::dbInst_destroy [[lindex $pins 0] getInst]
+    odb::dbNet_destroy $old_net
+  }
+  set port_net [odb::dbNet_create $block $port_name]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::chain_buffer_master] [chain_buffer $port_name]]
+  place_beside_pin $buffer $bterm
+  [$buffer findITerm Y] connect $port_net
+  return $buffer
+}
+
+proc connect_chain {members index} {
+  set block [ord::get_db_block]
+  set previous [chain_input_net scan_in\[$index\]]
   foreach flop $members {
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
@@ -198,14 +272,7 @@ proc connect_chain {members scan_in scan_out} {
     set previous [$output getNet]
   }
 
-  set port [$block findBTerm $scan_out]
-  set old_net [$port getNet]
-  $port disconnect
-  $port connect $previous
-  if {$old_net ne "NULL" && [llength [$old_net getITerms]] <= 1 && [llength [$old_net getBTerms]] == 0} {
-    foreach iterm [$old_net getITerms] {
-      odb::dbInst_destroy [$iterm getInst]
-    }
-    odb::dbNet_destroy $old_net
-  }
+  set input [[chain_output_buffer scan_out\[$index\]] findITerm A]
+  $input disconnect
+  $input connect $previous
 }
