@@ -38,7 +38,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # M6 and M7 carry only the landings of the M5 to M8 stack. The default cut arrays of V6 stand
 # closer than the deck's spacing, and those of V8 break the GDS wire check, so both get a pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Across the 1.6 um of an M8 strap the stack would land on M6 wider than its 640 nm limit
+# (M6.W.2), so its arrays keep seven rows at the centre.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
@@ -47,7 +49,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name sram -macro -cells $macro_masters -halo {1.08 1.08 1.08 1.08} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 
 pdngen
 
