@@ -76,7 +76,7 @@ proc buffer_clock_trunk {port buffer inset} {
   set loads [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"]
   lassign [pin_centre $bterm] x y
   set location [list [expr {[ord::dbu_to_microns $x] + $inset}] [ord::dbu_to_microns $y]]
-  insert_buffer -buffer_cell $buffer -load_pins $loads -location $location -buffer_name ${port}_trunk \
+  insert_buffer -buffer_cell $buffer -load_pins $loads -location $location -buffer_name ${port}_trunk_buffer \
     -net_name ${port}_trunk
   puts "clock trunk: $port drives [llength $loads] loads through $buffer"
 }
@@ -195,7 +195,7 @@ proc hang_macro_clocks {detached pin_name buffer} {
     }
     insert_buffer -buffer_cell $buffer -load_pins [get_pins [$macro getName]/$pin_name] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name [$macro getName]_clock -net_name [$macro getName]_clock
+      -buffer_name [$macro getName]_clock_buffer -net_name [$macro getName]_clock
     puts [format "macro clock %-20s on %-28s %d stages ahead of %d of its %d staging flops" \
       [$macro getName] [$chosen getName] $i [dict get $leaves $leaf] [llength $flops]]
   }
@@ -306,7 +306,7 @@ proc balance_clock_leaves {clock scene buffer step rounds} {
       set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell $buffer -load_pins $load -location $location \
-          -buffer_name ${clock}_delay_$added -net_name ${clock}_delay_$added
+          -buffer_name ${clock}_delay_buffer_$added -net_name ${clock}_delay_$added
         incr added
         incr inserted
       }

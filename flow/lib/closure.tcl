@@ -3,9 +3,14 @@
 # freed from its case analysis, so its buffer tree is built and the shift paths get hold repair.
 # Setup from the enable is cut in the flow alone: in mission mode the enable is constant, and in
 # shift mode its paths have the 5 ns period that sign-off checks with the shift constraints.
+# scan_mode is freed too, but only so that repair sees the nets behind it: under its case analysis
+# the reset bypass gate drives a constant, and repair_design passed over its 420 ps slew (run
+# r07). It is static in every mode, so none of its paths is timed.
 proc release_scan_enable {} {
   unset_case_analysis [get_ports $::scan_enable_port]
   set_false_path -setup -from [get_ports $::scan_enable_port]
+  unset_case_analysis [get_ports $::scan_mode_port]
+  set_false_path -from [get_ports $::scan_mode_port]
 }
 
 proc load_stitched_stage {stage} {
@@ -60,7 +65,7 @@ proc buffer_static_net {net_name buffer fanout band_height} {
       set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $members]}]] \
         [ord::dbu_to_microns [expr {$sum_y / [llength $members]}]]]
       insert_buffer -buffer_cell $buffer -load_pins $pins -location $location \
-        -buffer_name ${net_name}_tree_${level}_$group -net_name ${net_name}_tree_${level}_$group
+        -buffer_name ${net_name}_buffer_${level}_$group -net_name ${net_name}_tree_${level}_$group
     }
     puts "$net_name: level $level, [llength $loads] loads in $groups groups"
     incr level
