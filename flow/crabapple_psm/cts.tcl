@@ -22,12 +22,15 @@ set detached [detach_macro_clocks $macro_clock_pin]
 
 # CLOCK TREE
 # Wire estimates for the tree are on M5, where it is routed. The upper levels carry long wires and
-# many clock gates, so they may take the stronger buffers.
+# many clock gates, so they may take the stronger buffers. The tree is built from SLVT buffers,
+# because the latest leaves of run r07 sat behind nine stages (trunk, four levels to the clock
+# gates, the gate, three below it) and every register was balanced to them. Clusters of up to 50
+# sinks take one level out of the gated trees of 140 registers.
 log_step "clock tree"
-clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 50 -sink_clustering_max_diameter 60 \
   -repair_clock_nets
-buffer_clock_trunk clk BUFx16f_ASAP7_75t_L 3.0
+buffer_clock_trunk clk BUFx16f_ASAP7_75t_SL 3.0
 
 # MACRO CLOCKS AND BALANCING
 # The macros are hung on the tree before the leaves are balanced, so that their load is counted.
@@ -35,7 +38,8 @@ log_step "macro clocks"
 read_constraints_after_tree
 remove_tree_delays
 collapse_small_gated_trees 4
-hang_macro_clocks $detached $macro_clock_pin BUFx4_ASAP7_75t_L
+# The buffer drives up to 120 um of wire to the macro pin, which took a BUFx4 to 289 ps of slew.
+hang_macro_clocks $detached $macro_clock_pin BUFx12_ASAP7_75t_L
 
 log_step "leaf balancing"
 foreach clock {clk cfg_clk} {
@@ -63,6 +67,12 @@ puts [timing_line "after the tree"]
 # picoseconds of hold from an early estimate.
 log_step "detailed placement"
 detailed_placement
+
+# Slew is repaired with a margin of 15%. In run r07 detailed routing raised the slew of short
+# signal nets by up to 8% over the global-route estimate (an inverter on 49 um, 195 to 211 ps).
+log_step "electrical repair"
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 10
 
 log_step "setup repair"
 estimate_parasitics -placement

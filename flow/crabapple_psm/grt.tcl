@@ -24,11 +24,12 @@ estimate_parasitics -global_routing
 puts [timing_line "after global route"]
 
 # REPAIR
-# Only the cells that repair touches are placed and routed again.
+# Only the cells that repair touches are placed and routed again. Slew keeps the margin of the
+# tree stage.
 log_step "repair"
 set before [count_instances]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8
 detailed_placement
