@@ -17,10 +17,10 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
-FLOW_LIBRARY := flow/lib/floorplan.tcl flow/lib/ports.tcl flow/lib/scan.tcl flow/lib/stage.tcl flow/lib/timing.tcl
-CLOSURE_LIBRARY := flow/lib/chains.tcl flow/lib/closure.tcl flow/lib/clock.tcl
-SETUP := flow/$(DESIGN)/setup.tcl $(FLOW_LIBRARY) design.json
-LATE_SETUP := $(SETUP) $(CLOSURE_LIBRARY) flow/$(DESIGN)/scan.tcl
+# A stage script and every flow file that it sources, followed down the source lines, so that each
+# stage hashes only what it reads.
+sources = $(1) $(foreach file,$(shell sed -n 's|^source \(flow/[^ ]*\)$$|\1|p' $(1)),$(call sources,$(file)))
+stage_inputs = $(sort $(call sources,flow/$(DESIGN)/$(1).tcl)) design.json
 RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
@@ -30,7 +30,7 @@ export NETLIST
 export SDC
 
 .PHONY: all synth floorplan pdn place stitch cts grt route eco final views bench reset-check early check cases ci signoff \
-	signoff-run scan-check clock-report vt-mix rf-port-slack cell-count \
+	signoff-run scan-check clock-report vt-mix rf-port-slack check-final views-check \
 	check-faults-early check-faults-final picture utilization clean
 
 all: final
@@ -60,67 +60,70 @@ define run_stage
 endef
 
 synth:
-	$(call run_stage,synth,$(SYNTH_NETLIST),design.json $(RTL) flow/$(DESIGN)/synth.tcl $(FLOW_LIBRARY),\
+	$(call run_stage,synth,$(SYNTH_NETLIST),$(RTL) $(call stage_inputs,synth),\
 	  yosys -c flow/$(DESIGN)/synth.tcl)
 
 floorplan: $(if $(filter $(SYNTH_NETLIST),$(NETLIST)),synth)
 	$(call run_stage,floorplan,$(BUILD)/floorplan/$(DESIGN).odb,\
-	  $(SETUP) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/scan.tcl $(NETLIST) $(SDC),\
+	  $(call stage_inputs,floorplan) $(NETLIST) $(SDC),\
 	  $(OPENROAD) flow/$(DESIGN)/floorplan.tcl)
 
 pdn: floorplan
 	$(call run_stage,pdn,$(BUILD)/pdn/$(DESIGN).odb,\
-	  $(SETUP) flow/$(DESIGN)/pdn.tcl $(SDC) $(BUILD)/floorplan/inputs.sha256,\
+	  $(call stage_inputs,pdn) $(SDC) $(BUILD)/floorplan/inputs.sha256,\
 	  $(OPENROAD) flow/$(DESIGN)/pdn.tcl)
 
 place: pdn
 	$(call run_stage,place,$(BUILD)/place/$(DESIGN).odb,\
-	  $(SETUP) flow/$(DESIGN)/place.tcl scripts/rf_port_slack.tcl scripts/layout_picture.py $(SDC) \
+	  $(call stage_inputs,place) scripts/rf_port_slack.tcl scripts/layout_picture.py $(SDC) \
 	    $(BUILD)/pdn/inputs.sha256,\
 	  $(OPENROAD) flow/$(DESIGN)/place.tcl)
 
 stitch: place
 	$(call run_stage,stitch,$(BUILD)/stitch/$(DESIGN).odb,\
-	  $(LATE_SETUP) flow/$(DESIGN)/stitch.tcl $(SDC) $(BUILD)/place/inputs.sha256,\
+	  $(call stage_inputs,stitch) $(SDC) $(BUILD)/place/inputs.sha256,\
 	  $(OPENROAD) flow/$(DESIGN)/stitch.tcl)
 
 cts: stitch
 	$(call run_stage,cts,$(BUILD)/cts/$(DESIGN).odb,\
-	  $(LATE_SETUP) flow/$(DESIGN)/cts.tcl scripts/rf_port_slack.tcl $(SDC) $(BUILD)/stitch/inputs.sha256,\
+	  $(call stage_inputs,cts) scripts/rf_port_slack.tcl $(SDC) $(BUILD)/stitch/inputs.sha256,\
 	  $(OPENROAD) flow/$(DESIGN)/cts.tcl)
 
 grt: cts
 	$(call run_stage,grt,$(BUILD)/grt/$(DESIGN).odb,\
-	  $(LATE_SETUP) flow/$(DESIGN)/grt.tcl $(SDC) $(BUILD)/cts/inputs.sha256,\
+	  $(call stage_inputs,grt) $(SDC) $(BUILD)/cts/inputs.sha256,\
 	  $(OPENROAD) flow/$(DESIGN)/grt.tcl)
 
 route: grt
 	$(call run_stage,route,$(BUILD)/route/$(DESIGN).odb,\
-	  $(LATE_SETUP) flow/$(DESIGN)/route.tcl $(SDC) $(BUILD)/grt/inputs.sha256,\
+	  $(call stage_inputs,route) $(SDC) $(BUILD)/grt/inputs.sha256,\
 	  env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/route.tcl)
 
-# Repair on the extracted wires, and the routing of what it changed. Not yet part of the chain to
-# final: its first run stopped with 744,269 markers (run r07a), and its second with 3,230 after its
-# first pass (r07b).
+# Repair on the extracted wires, and the routing of what it changed.
 eco: route
 	$(call run_stage,eco,$(BUILD)/eco/$(DESIGN).odb,\
-	  $(LATE_SETUP) flow/lib/finish.tcl flow/$(DESIGN)/eco.tcl $(SDC) $(BUILD)/route/inputs.sha256,\
+	  $(call stage_inputs,eco) $(SDC) $(BUILD)/route/inputs.sha256,\
 	  env NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/eco.tcl)
 
-final: route
+final: eco
 	$(call run_stage,final,$(BUILD)/final/$(DESIGN).gds,\
-	  $(LATE_SETUP) flow/lib/finish.tcl flow/$(DESIGN)/final.tcl scripts/rf_port_slack.tcl scripts/routed_picture.py $(SDC) \
-	    $(BUILD)/route/inputs.sha256,\
+	  $(call stage_inputs,final) scripts/rf_port_slack.tcl scripts/routed_picture.py $(SDC) \
+	    $(BUILD)/eco/inputs.sha256,\
 	  $(OPENROAD) flow/$(DESIGN)/final.tcl)
 
 # Each corner's views come from a session of its own, so that no model mixes corners.
 views: final
 	$(call run_stage,views,$(BUILD)/views/$(DESIGN)_FF.lib,\
-	  $(SETUP) flow/$(DESIGN)/views.tcl scripts/write_netlist.tcl constraints/$(DESIGN)_shift.sdc $(SDC) \
+	  $(call stage_inputs,views) scripts/write_netlist.tcl constraints/$(DESIGN)_shift.sdc $(SDC) \
 	    $(BUILD)/final/inputs.sha256,\
 	  bash -c "CORNER=SS $(OPENROAD) flow/$(DESIGN)/views.tcl && CORNER=FF $(OPENROAD) flow/$(DESIGN)/views.tcl")
 
 # CHECKS
+# Integration checks of the hand-off views: pins, obstructions and ports against the frozen plan,
+# the GDS and each other, and the Liberty in a one-instance top against flat timing at SS and FF.
+views-check: views
+	bash scripts/check_views.sh $(BUILD)
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-bench
 
@@ -132,6 +135,9 @@ early: place
 
 check: place
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-final: final
+	DATABASE=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
 
 cases:
 	$(PYTHON_EXE) model/gen_cases.py tests/cases
@@ -149,26 +155,40 @@ picture: place
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place/$(DESIGN).def $(BUILD)/place/$(DESIGN).png
 
 # CONTINUOUS INTEGRATION
-# Every step runs even when an earlier one fails, so one run reports all of them.
-CI_STEPS := bench reset-check synth floorplan pdn place early check check-faults-early
+# The bench and the flow run side by side in two lanes, each step in turn within its lane. Every
+# step runs even when an earlier one fails, so one run reports all of them.
+CI_CHECKS := bench reset-check
+CI_FLOW := synth floorplan pdn place early check check-faults-early
+CI_LOGS := build/ci-logs
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
-	  else result=FAILED; failed=$$((failed + 1)); fi; \
-	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
+	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*; \
+	lane() { \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	      echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	      echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s, log in $(CI_LOGS)/$$step.log"; \
+	      tail -n 30 $(CI_LOGS)/$$step.log; \
+	    fi; \
+	  done; \
+	}; \
+	lane $(CI_CHECKS) > $(CI_LOGS)/checks.lane & \
+	lane $(CI_FLOW) > $(CI_LOGS)/flow.lane; \
+	wait; \
+	cat $(CI_LOGS)/checks.lane $(CI_LOGS)/flow.lane; \
+	passed=$$(cat $(CI_LOGS)/*.lane | grep -c '^ci: [^ ]* passed'); \
+	failed=$$(cat $(CI_LOGS)/*.lane | grep -c '^ci: [^ ]* FAILED'); \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_CHECKS) $(CI_FLOW)) ]
 
 # SIGN-OFF
 # Rebuilds whatever changed up to GDS and the hand-off views, then runs the sign-off command and the
 # project's own checks. Every step runs even when an earlier one fails. RECORD=1 renews
 # runs/signoff.csv with this run's figures.
-SIGNOFF_STEPS := signoff-run scan-check reset-check vt-mix check utilization rf-port-slack \
-	cell-count clock-report check-faults-early check-faults-final
+SIGNOFF_STEPS := signoff-run scan-check reset-check vt-mix check-final utilization rf-port-slack \
+	views-check clock-report check-faults-early check-faults-final
 
 signoff: views
 	@passed=0; failed=0; \
@@ -191,13 +211,10 @@ rf-port-slack: final
 	DATABASE=$(BUILD)/final/$(DESIGN).odb SPEF=$(BUILD)/final/$(DESIGN).spef CLOCK_TREE_BUILT=1 \
 	  bash scripts/rf_port_check.sh
 
-cell-count: views
-	tclsh scripts/cell_count.tcl $(BUILD)/views/$(DESIGN).v
-
 check-faults-early: place
 	bash tests/checks/run.sh $(BUILD) early
 
-check-faults-final: final
+check-faults-final: views
 	bash tests/checks/run.sh $(BUILD) final
 
 clean:

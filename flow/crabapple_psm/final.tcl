@@ -5,9 +5,8 @@ source flow/crabapple_psm/setup.tcl
 source flow/crabapple_psm/scan.tcl
 
 begin_stage final
-load_clocked_stage route
-separate_names
-narrow_grid_landings {M6 M7} M6 0.64 7
+load_clocked_stage eco
+puts "cells: [count_instances] placed before fill, against the planned 51000"
 
 # FILL
 # Decap cells first, then plain fillers. Their M1 shapes are safe after routing, because no signal
@@ -44,5 +43,5 @@ report_stage_timing final
 report_register_file_ports final $spef
 
 log_step "layout picture"
-exec $::env(PYTHON_EXE) scripts/routed_picture.py [stage_file final gds] [stage_file final png] >@ stdout
+exec $::env(PYTHON_EXE) scripts/routed_picture.py [stage_file final def] [stage_file final png] >@ stdout
 end_stage
