@@ -4,8 +4,8 @@ source flow/lib/ports.tcl
 source flow/crabapple_psm/setup.tcl
 source flow/crabapple_psm/scan.tcl
 
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [stage_file place odb]}]
-set floorplan_database [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : [stage_file floorplan odb]}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : [stage_file place odb]}]
+set floorplan_database [expr {[info exists ::env(FLOORPLAN_DATABASE)] ? $::env(FLOORPLAN_DATABASE) : [stage_file floorplan odb]}]
 read_db $database
 set block [ord::get_db_block]
 
@@ -37,24 +37,131 @@ proc covers {outer inner} {
   return [expr {$ox0 <= $ix0 + 1e-6 && $oy0 <= $iy0 + 1e-6 && $ox1 >= $ix1 - 1e-6 && $oy1 >= $iy1 - 1e-6}]
 }
 
-# The wire segments of a net, each as its routing level, layer and box in um.
-proc wire_segments {wire} {
-  set segments {}
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {![$shape isVia]} {
-        set layer [$path_shape cget -layer]
-        lappend segments [list [$layer getRoutingLevel] [$layer getName] [microns [$shape xMin]] [microns [$shape yMin]] \
-          [microns [$shape xMax]] [microns [$shape yMax]]]
+# Every routed shape of a signal net as {bottom level, top level, top layer, kind, box in um}. A
+# wire segment has one level, a via the two that it joins.
+proc net_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend shapes [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel] \
+            [[$via getTopLayer] getName] via {*}[box_microns $shape]]
+        } else {
+          set layer [$path_shape cget -layer]
+          lappend shapes [list [$layer getRoutingLevel] [$layer getRoutingLevel] [$layer getName] wire \
+            {*}[box_microns $shape]]
+        }
       }
     }
   }
-  return $segments
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend shapes [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel] \
+          [[$via getTopLayer] getName] via {*}[box_microns $box]]
+      } else {
+        set layer [$box getTechLayer]
+        lappend shapes [list [$layer getRoutingLevel] [$layer getRoutingLevel] [$layer getName] wire {*}[box_microns $box]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# The flop that a port reaches first, as the flow's port_register finds it, except that buffers,
+# inverters and hold cells are passed without limit, because the routed database has chains of hold
+# buffers on its inputs. Other logic still counts to three cells.
+proc buffered_port_register {bterm} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set nets [list [$bterm getNet]]
+  set seen [dict create]
+  for {set depth 0} {$depth <= 3} {incr depth} {
+    set behind_logic {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      set net [lindex $nets $index]
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        set instance [$iterm getInst]
+        set master [$instance getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {$input && [$iterm isInputSignal]} {
+          if {[$master isSequential]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+              return $instance
+            }
+            continue
+          }
+        } elseif {!$input && [$iterm isOutputSignal]} {
+          if {[$master isSequential]} {
+            return $instance
+          }
+        } else {
+          continue
+        }
+        foreach pin [$instance getITerms] {
+          if {$input ? [$pin isOutputSignal] : [$pin isInputSignal]} {
+            if {[is_buffer $master]} {
+              lappend nets [$pin getNet]
+            } else {
+              lappend behind_logic [$pin getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $behind_logic
+  }
+  return ""
+}
+
+# A net and the nets that it drives through buffers, inverters and hold cells, which the routed
+# database has on the shift path.
+proc buffered_fanout {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set instance [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer [$instance getMaster]]} {
+        set output [[$instance findITerm Y] getNet]
+        if {$output ne "NULL" && $output ni $nets} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc scan_inputs_on {nets} {
+  set flops {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops [$iterm getInst]
+      }
+    }
+  }
+  return $flops
 }
 
 lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
@@ -77,7 +184,7 @@ set floorplan_core [[[$floorplan_db getChip] getBlock] getCoreArea]
 set floorplan_utilization [expr {100.0 * $floorplan_area / ([microns [$floorplan_core dx]] * [microns [$floorplan_core dy]])}]
 result utilization [expr {abs($floorplan_utilization - 48.0) <= 4.0}] \
   [format "%.1f%% of the core at the floorplan (cells and macros, taps left out), target 48 +/- 4" $floorplan_utilization]
-result placed_utilization 1 [format "%.1f%% of the core after placement, taps included" [report_utilization]]
+result placed_utilization 1 [format "%.1f%% of the core in this database, taps and any fill included" [report_utilization]]
 
 # OUTLINE
 set aspect [expr {$die_width / $die_height}]
@@ -114,23 +221,26 @@ foreach row [$block getRows] {
   }
 }
 result keepout_cells [expr {$inside eq {}}] "[llength $inside] cells or rows inside the keep-out [lrange $inside 0 4]"
+# A via counts when its lower layer is M4 or below.
 set wired {}
+set routed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+  set shapes [net_shapes $net]
+  if {$shapes ne {}} {
+    incr routed_nets
   }
-  foreach segment [wire_segments $wire] {
-    if {[lindex $segment 0] <= 4 && [overlaps [lrange $segment 2 5] $keepout]} {
-      lappend wired [$net getName]
+  foreach shape $shapes {
+    if {[lindex $shape 0] <= 4 && [overlaps [lrange $shape 4 7] $keepout]} {
+      lappend wired [format "%s on %s at %.2f %.2f" [$net getName] [lindex $shape 2] {*}[lrange $shape 4 5]]
       break
     }
   }
 }
-result keepout_wires [expr {$wired eq {}}] "[llength $wired] signal nets on M1 to M4 inside the keep-out"
+result keepout_wires [expr {$wired eq {}}] \
+  "[llength $wired] of $routed_nets routed signal nets on M1 to M4 inside the keep-out [lrange $wired 0 4]"
 
 # PINS
 # Each interface has its edge and span, and the output stream stays west of the keep-out.
@@ -186,7 +296,7 @@ foreach bterm [$block getBTerms] {
   if {[is_exempt $name $unregistered_ports] || [$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set register [port_register $bterm]
+  set register [buffered_port_register $bterm]
   if {$register eq ""} {
     set net [$bterm getNet]
     set loads {}
@@ -309,18 +419,22 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Wires stay within the flow's signal layers. A via may come down to M1, where the cell pins are.
+set low_level [[[ord::get_db_tech] findLayer $low_layer] getRoutingLevel]
 foreach net [$block getNets] {
-  set supply [expr {[$net getSigType] in {POWER GROUND}}]
-  if {!$supply && [$net getWire] ne "NULL"} {
-    foreach segment [wire_segments [$net getWire]] {
-      if {[lindex $segment 0] > 7} {
-        lappend layer_faults "[$net getName] is routed on [lindex $segment 1]"
-        break
-      }
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach shape [net_shapes $net] {
+    lassign $shape bottom top top_layer kind
+    if {$top > $high_level || $top < $low_level} {
+      lappend layer_faults [expr {$kind eq "via" ? "[$net getName] has a via up to $top_layer" : "[$net getName] is routed on $top_layer"}]
+      break
     }
   }
 }
-result routing_layers [expr {$layer_faults eq {}}] "signals up to $high_layer, [llength $layer_faults] faults [lrange $layer_faults 0 4]"
+result routing_layers [expr {$layer_faults eq {}}] \
+  "signals on $low_layer to $high_layer, [llength $layer_faults] faults [lrange $layer_faults 0 4]"
 
 # SCAN
 set plain {}
@@ -337,50 +451,60 @@ foreach instance [$block getInsts] {
   }
 }
 set first_scan_in [[$block findBTerm scan_in\[0\]] getNet]
-if {$first_scan_in ne "NULL"} {
-  foreach iterm [$first_scan_in getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set stitched 1
-    }
-  }
+if {$first_scan_in ne "NULL" && [scan_inputs_on [buffered_fanout $first_scan_in]] ne {}} {
+  set stitched 1
 }
 result scan_flops [expr {$plain eq {} && $flops > 0}] "$flops flops, [llength $plain] without scan on $scan_enable_port [lrange $plain 0 4]"
 
-if {$stitched == 0} {
+# The chains are stitched after placement, so only a routed database must have them.
+if {$stitched == 0 && $routed_nets == 0} {
   puts "NOTE chains                  not stitched yet: scan_in\[0\] reaches no scan input"
+} elseif {$stitched == 0} {
+  result chains 0 "scan_in\[0\] reaches no scan input in a routed database"
 } else {
   set chain_faults {}
   set lengths {}
   for {set chain 0} {$chain < 24} {incr chain} {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set scan_out [$block findBTerm scan_out\[$chain\]]
     set length 0
     set clock ""
     set last ""
+    set ended 0
     while {$net ne "NULL" && $length <= $scan_chain_limit + 1} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set last [$iterm getInst]
-          set next [[$last findITerm QN] getNet]
-          set flop_clock [port_behind [$last findITerm CLK]]
-          if {$clock eq ""} { set clock $flop_clock }
-          if {$flop_clock ne $clock} { lappend chain_faults "chain $chain mixes $clock and $flop_clock" }
-          incr length
-          break
-        }
+      set fanout [buffered_fanout $net]
+      set ports {}
+      foreach item $fanout {
+        lappend ports {*}[$item getBTerms]
       }
-      if {$next ne "NULL" && [lsearch [$next getBTerms] [$block findBTerm scan_out\[$chain\]]] >= 0} {
+      if {$length > 0 && $scan_out in $ports} {
+        set ended 1
         break
       }
-      set net $next
+      set next_flops [scan_inputs_on $fanout]
+      if {$next_flops eq {}} {
+        break
+      }
+      if {[llength $next_flops] > 1} {
+        lappend chain_faults "chain $chain forks after [expr {$last eq "" ? "scan_in\[$chain\]" : [$last getName]}]"
+      }
+      set last [lindex $next_flops 0]
+      set flop_clock [port_behind [$last findITerm CLK]]
+      if {$clock eq ""} { set clock $flop_clock }
+      if {$flop_clock ne $clock} { lappend chain_faults "chain $chain mixes $clock and $flop_clock" }
+      incr length
+      set net [[$last findITerm QN] getNet]
     }
     lappend lengths $length
     set want_clock [expr {$chain == 23 ? "cfg_clk" : "clk"}]
     if {$length == 0 || $length > $scan_chain_limit || $clock ne $want_clock} {
       lappend chain_faults "chain $chain: $length flops on '$clock'"
     }
+    if {!$ended} {
+      lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
+    }
     if {$last ne "" && [is_first_stage $last $clock $asynchronous_ports]} {
-      lappend chain_faults "chain $chain ends on a synchronizer's first stage"
+      lappend chain_faults "chain $chain ends on [$last getName], a synchronizer's first stage"
     }
   }
   set total 0

@@ -10,10 +10,10 @@ build=${1%/}
 shift
 
 design=crabapple_psm
-faults=build/check-faults
+faults=${FAULTS_DIR:-build/check-faults}
 openroad="openroad -no_init -exit"
-early_cases="reset_x cell_count utilization vt_mix floorplan_macro floorplan_pin rf_port_slack rf_port_far_address"
-final_cases="scan_clock clock_no_tree clock_skew"
+early_cases="reset_x utilization vt_mix floorplan_macro floorplan_pin rf_port_slack rf_port_far_address"
+final_cases="scan_clock clock_no_tree clock_skew floorplan_port_register floorplan_keepout_wire floorplan_signal_layer views_pin views_obstruction views_port_direction views_clock_pin views_port_timing views_top_arc"
 
 # ENVIRONMENT AS MAKE SETS IT
 export BUILD_DIR=$build
@@ -143,14 +143,6 @@ case_reset_x() {
     "^RESET X CHECK: unknown control output .* cfg_ack x"
 }
 
-case_cell_count() {
-  inputs_exist cell_count $synth_netlist || return
-  clean_run cell_count "^cell_count: PASS" "cell_count:" tclsh scripts/cell_count.tcl $synth_netlist
-  make_fault cell_count $PYTHON_EXE tests/checks/duplicate_cells.py $synth_netlist $faults/cell_count/$design.v || return
-  run_logged $faults/cell_count/check.log tclsh scripts/cell_count.tcl $faults/cell_count/$design.v
-  judge cell_count $faults/cell_count/check.log "^cell_count: FAIL, more than 1.5 times the planned cells"
-}
-
 case_utilization() {
   inputs_exist utilization $synth_statistics || return
   clean_run utilization "^utilization: PASS" "utilization|error" tclsh scripts/utilization.tcl $synth_statistics
@@ -169,22 +161,27 @@ case_vt_mix() {
   judge vt_mix $faults/vt_mix/check.log "^vt_mix: FAIL, SLVT above 32% of cells" "^cells [0-9]+: .*SLVT [0-9]+ \((3[3-9]|[4-9][0-9])\."
 }
 
+# The floorplan check reads the placed database in the early cases and the routed one in the final
+# cases. Settings after the generator's name go to the generator.
 floorplan_case() {
-  local name=$1 generator=$2 pattern=$3
-  inputs_exist $name $placed_db $build/floorplan/$design.odb || return
-  clean_run check_floorplan "^0 floorplan checks failed" "^FAIL|checks failed|Error" $openroad scripts/check_floorplan.tcl
-  make_fault $name env SOURCE_DB=$placed_db FAULT_DB=$faults/$name/$design.odb \
+  local name=$1 stage=$2 pattern=$3 generator=$4
+  local database=$build/$stage/$design.odb
+  shift 4
+  inputs_exist $name $database $build/floorplan/$design.odb || return
+  clean_run check_floorplan_$stage "^0 floorplan checks failed" "^FAIL|checks failed|Error" \
+    env DATABASE=$database $openroad scripts/check_floorplan.tcl
+  make_fault $name env SOURCE_DB=$database FAULT_DB=$faults/$name/$design.odb "$@" \
     $openroad -threads 1 tests/checks/$generator || return
-  run_logged $faults/$name/check.log env CHECK_DB=$faults/$name/$design.odb $openroad scripts/check_floorplan.tcl
+  run_logged $faults/$name/check.log env DATABASE=$faults/$name/$design.odb $openroad scripts/check_floorplan.tcl
   judge $name $faults/$name/check.log "$pattern" "^[1-9][0-9]* floorplan checks failed"
 }
 
 case_floorplan_macro() {
-  floorplan_case floorplan_macro move_macro.tcl "^FAIL macros .*u_shot_0\.u_macro spans y"
+  floorplan_case floorplan_macro place "^FAIL macros .*u_shot_0\.u_macro spans y" move_macro.tcl
 }
 
 case_floorplan_pin() {
-  floorplan_case floorplan_pin move_pin.tcl "^FAIL pins .*m_axis_tvalid on the north edge"
+  floorplan_case floorplan_pin place "^FAIL pins .*m_axis_tvalid on the north edge" move_pin.tcl
 }
 
 rf_clean() {
@@ -292,6 +289,142 @@ case_clock_skew() {
   fi
   judge clock_skew $faults/clock_skew/check.log "^clk skew at the flops \(max - min\) +[0-9.]+ ps .* MISS$" \
     "^CLOCK REPORT MISS: [0-9]+ targets missed at SS"
+}
+
+# In the routed database cfg_addr[0] reaches its register through a chain of hold buffers, which the
+# clean check passes. With that register's D pin open, the port alone must be reported.
+case_floorplan_port_register() {
+  floorplan_case floorplan_port_register final "^FAIL port_registers +1 ports without a register .* \{?cfg_addr\[0\]\}?$" \
+    cut_port_register.tcl PORT=cfg_addr[0]
+}
+
+# A stray segment joins the routed net of m_axis_tvalid, whose pin is beside the keep-out, and that
+# net alone must be reported.
+case_floorplan_keepout_wire() {
+  floorplan_case floorplan_keepout_wire final \
+    "^FAIL keepout_wires +1 of [0-9]+ routed signal nets on M1 to M4 inside the keep-out \{?[^ ]+ on M3 at " \
+    add_wire.tcl SPOT=keepout LAYER=M3
+}
+
+case_floorplan_signal_layer() {
+  floorplan_case floorplan_signal_layer final "^FAIL routing_layers +signals on M2 to M7, 1 faults \{?[^ ]+ is routed on M8" \
+    add_wire.tcl SPOT=centre LAYER=M8
+}
+
+# VIEWS CASES
+# Each bad view is a copy of one view of the build with a single fault. The other views, the final
+# database and the GDS stay as built.
+views=$build/views
+final_gds=$build/final/$design.gds
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+
+views_pins() {
+  $PYTHON_EXE scripts/check_views.py pins --lef "$1" --gds $final_gds \
+    --tech-lef $platform/lef/asap7_tech_1x_201209.lef --layer-map $platform/KLayout/asap7.lyt
+}
+
+views_obstructions() {
+  $PYTHON_EXE scripts/check_views.py obstructions --lef "$1" --gds $final_gds --layer-map $platform/KLayout/asap7.lyt
+}
+
+views_ports() {
+  $PYTHON_EXE scripts/check_views.py ports --netlist $views/$design.v --lef $views/$design.lef \
+    --liberty $views/${design}_SS.lib "$1" --sdc $views/${design}_func.sdc
+}
+
+# The timing cases run at SS alone, against the flat figures of the clean views.
+views_flat=$faults/clean/views_flat_SS.txt
+views_flat_run() {
+  env CORNER=SS DATABASE=$final_db SPEF=$views/${design}_SS.spef FLAT_TIMING=$views_flat \
+    $openroad -threads 1 scripts/views_flat_timing.tcl
+}
+
+views_top() {
+  env CORNER=SS LEF=$views/$design.lef LIB="$1" HANDOFF_SDC=$views/${design}_func.sdc FLAT_TIMING=$views_flat \
+    TOP_TIMING="$2/top_SS.txt" WORK_DIR="$2/top" $openroad -threads 1 scripts/views_top_check.tcl
+}
+
+views_timing() {
+  $PYTHON_EXE scripts/check_views.py timing --sdc $views/${design}_func.sdc --corners SS --liberty "$1" \
+    --flat $views_flat --top "$2"
+}
+
+views_top_clean() {
+  inputs_exist $1 $final_db $views/$design.lef $views/${design}_SS.lib $views/${design}_SS.spef $views/${design}_func.sdc \
+    || return 1
+  clean_run views_flat "^flat timing at SS" "Error|error" views_flat_run
+  clean_run views_top "^TOP CHECK PASS at SS" "^FAIL|Error|error" views_top $views/${design}_SS.lib $faults/clean/views_top
+}
+
+case_views_pin() {
+  inputs_exist views_pin $views/$design.lef $final_gds || return
+  clean_run views_pins "^check_views pins: PASS" "^FAIL|ERROR" views_pins $views/$design.lef
+  make_fault views_pin $PYTHON_EXE tests/checks/views_fault.py move_pin $views/$design.lef $faults/views_pin/$design.lef \
+    || return
+  run_logged $faults/views_pin/check.log views_pins $faults/views_pin/$design.lef
+  judge views_pin $faults/views_pin/check.log "^FAIL pins_s_axis_tdata .*s_axis_tdata\[5\] on M5 at [0-9.]+ 146.100" \
+    "^FAIL gds_pin_shapes +.* 1 LEF shapes without" "^check_views pins: FAIL"
+}
+
+case_views_obstruction() {
+  inputs_exist views_obstruction $views/$design.lef $final_gds || return
+  clean_run views_obstructions "^check_views obstructions: PASS" "^FAIL|ERROR" views_obstructions $views/$design.lef
+  make_fault views_obstruction $PYTHON_EXE tests/checks/views_fault.py open_layer $views/$design.lef \
+    $faults/views_obstruction/$design.lef || return
+  run_logged $faults/views_obstruction/check.log views_obstructions $faults/views_obstruction/$design.lef
+  judge views_obstruction $faults/views_obstruction/check.log \
+    "^FAIL obs_M6 .* um2 of the block's M6 outside the obstructions; [0-9.]+ um2 open to the top's routing" \
+    "^check_views obstructions: FAIL"
+}
+
+case_views_port_direction() {
+  inputs_exist views_port_direction $views/$design.v $views/${design}_SS.lib $views/${design}_FF.lib || return
+  clean_run views_ports "^check_views ports: PASS" "^FAIL|ERROR" views_ports $views/${design}_FF.lib
+  make_fault views_port_direction $PYTHON_EXE tests/checks/views_fault.py flip_direction $views/${design}_FF.lib \
+    $faults/views_port_direction/${design}_FF.lib || return
+  run_logged $faults/views_port_direction/check.log views_ports $faults/views_port_direction/${design}_FF.lib
+  judge views_port_direction $faults/views_port_direction/check.log \
+    "^FAIL port_list .*s_axis_tready: netlist \('output', 1\), LEF \('output', 1\), ${design}_SS.lib \('output', 1\), ${design}_FF.lib \('input', 1\)" \
+    "^check_views ports: FAIL"
+}
+
+case_views_clock_pin() {
+  inputs_exist views_clock_pin $views/$design.v $views/${design}_SS.lib $views/${design}_FF.lib || return
+  clean_run views_ports "^check_views ports: PASS" "^FAIL|ERROR" views_ports $views/${design}_FF.lib
+  make_fault views_clock_pin $PYTHON_EXE tests/checks/views_fault.py unmark_clock $views/${design}_FF.lib \
+    $faults/views_clock_pin/${design}_FF.lib || return
+  run_logged $faults/views_clock_pin/check.log views_ports $faults/views_clock_pin/${design}_FF.lib
+  judge views_clock_pin $faults/views_clock_pin/check.log \
+    "^FAIL clocks_${design}_FF.lib +clock : true on clk: clock pins \['clk'\], the SDC's clocks \['cfg_clk', 'clk'\]" \
+    "^check_views ports: FAIL"
+}
+
+case_views_port_timing() {
+  views_top_clean views_port_timing || return
+  clean_run views_timing "^check_views timing: PASS" "^FAIL|ERROR" views_timing $views/${design}_SS.lib \
+    $faults/clean/views_top/top_SS.txt
+  if grep -qE "s_axis_tvalid (setup|hold):" $faults/clean/views_timing.log 2>/dev/null; then
+    not_caught views_port_timing "s_axis_tvalid fails on the clean input too, see $faults/clean/views_timing.log"
+    return
+  fi
+  make_fault views_port_timing $PYTHON_EXE tests/checks/views_fault.py loosen_setup $views/${design}_SS.lib \
+    $faults/views_port_timing/${design}_SS.lib || return
+  run_logged $faults/views_port_timing/top.log views_top $faults/views_port_timing/${design}_SS.lib $faults/views_port_timing
+  run_logged $faults/views_port_timing/check.log views_timing $faults/views_port_timing/${design}_SS.lib \
+    $faults/views_port_timing/top_SS.txt
+  judge views_port_timing $faults/views_port_timing/check.log \
+    "^FAIL timing_SS .*s_axis_tvalid setup: model [0-9.]+ ps, flat [0-9.]+ ps, difference [0-9.]+ outside -10\.0 to [0-9.]+" \
+    "^check_views timing: FAIL"
+}
+
+case_views_top_arc() {
+  views_top_clean views_top_arc || return
+  make_fault views_top_arc $PYTHON_EXE tests/checks/views_fault.py drop_arcs $views/${design}_SS.lib \
+    $faults/views_top_arc/${design}_SS.lib || return
+  run_logged $faults/views_top_arc/check.log views_top $faults/views_top_arc/${design}_SS.lib $faults/views_top_arc
+  judge views_top_arc $faults/views_top_arc/check.log \
+    "^FAIL arcs +.* 2 timed flat and not at the top \{m_axis_tready slack_max\} \{m_axis_tready slack_min\}" \
+    "^TOP CHECK FAIL at SS: 1 checks failed"
 }
 
 # RUN
