@@ -24,11 +24,11 @@ set detached [detach_macro_clocks $macro_clock_pin]
 # Wire estimates for the tree are on M5, where it is routed. The upper levels carry long wires and
 # many clock gates, so they may take the stronger buffers. The tree is built from SLVT buffers,
 # because the latest leaves of run r07 sat behind nine stages (trunk, four levels to the clock
-# gates, the gate, three below it) and every register was balanced to them. Clusters of up to 50
-# sinks take one level out of the gated trees of 140 registers.
+# gates, the gate, three below it) and every register was balanced to them. Clusters stay at 30
+# sinks: with 50, the builder filled leaves to the fanout limit of 32 and then added a dummy load.
 log_step "clock tree"
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-  -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 50 -sink_clustering_max_diameter 60 \
+  -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -repair_clock_nets
 buffer_clock_trunk clk BUFx16f_ASAP7_75t_SL 3.0
 

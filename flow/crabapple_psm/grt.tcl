@@ -24,12 +24,13 @@ estimate_parasitics -global_routing
 puts [timing_line "after global route"]
 
 # REPAIR
-# Only the cells that repair touches are placed and routed again. Slew keeps the margin of the
-# tree stage.
+# Only the cells that repair touches are placed and routed again. This is the last repair before
+# the route, so slew gets a margin of 20%: in run r07 detailed routing raised the slew on scan
+# shift nets by up to 21% over the global-route estimate (167 to 202 ps on 65 um of wire).
 log_step "repair"
 set before [count_instances]
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8
 detailed_placement
