@@ -73,7 +73,6 @@ ideal and wires are estimated from placement.
      - 0
      - n/a
      - 56.0% (cells 8,733 um2), 61,670 instances
-
    * - r05
      - 19f369e
      - balanced clock tree and global route
@@ -119,6 +118,15 @@ ideal and wires are estimated from placement.
      - n/a
      - 3,230 router markers after the first pass (2,258 on M1)
      - 182 port buffers, 5 slew and 10 hold buffers added
+   * - r08a
+     - 5dc31cc
+     - SLVT tree with clusters of 50, global route
+     - +7.4
+     - 0
+     - +8.0 (FF)
+     - 0
+     - n/a
+     - 54.6% (cells 8,278 um2), 13 clock leaves over the fanout limit
 
 Records:
 
@@ -130,3 +138,4 @@ Records:
 * `r06-detailed-route.rst`
 * `r07-signoff.rst`
 * `r07a-eco.rst` (with r07b)
+* `r08-source-fixes.rst` (with r08a)
