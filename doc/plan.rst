@@ -632,7 +632,8 @@ both clocks with ``scan_en`` = 1 and ``scan_mode`` = 1.
   synchronizer outputs, which makes both resets controllable in test.
 
 ``scan_in`` is unconnected and ``scan_out`` tied to 0 in the RTL until the
-chains are stitched.
+chains are stitched. Each chain then starts and ends on a buffer beside its
+pins, like every other signal port, which gets its buffer at the floorplan.
 
 
 Timing margins
@@ -828,6 +829,8 @@ Clock tree
 Cell flavours
 =============
 
-LVT is the base flavour, for flops and the clock tree too. SLVT is used only
+LVT is the base flavour, for flops, clock gates and the delay buffers that
+balance the clock leaves. The clock tree's own buffers are SLVT, which took
+about 30 ps off the insertion delay (run r08). Elsewhere SLVT is used only
 where repair needs it and is held at or under 32% of cells, counted by a
 project script on the final netlist.

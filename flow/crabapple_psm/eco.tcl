@@ -1,19 +1,17 @@
 source flow/lib/stage.tcl
 source flow/lib/closure.tcl
-source flow/lib/finish.tcl
+source flow/lib/eco.tcl
 source flow/crabapple_psm/setup.tcl
 source flow/crabapple_psm/scan.tcl
 
 begin_stage eco
 
-# NAMES AND PARASITICS
+# PARASITICS
 # Extraction drops the router's patches from the wires in memory, so it runs in a session of its
-# own on a copy that is saved first, as this stage's database until the repair saves it again. The
-# names are separated before, so that the SPEF reads whole.
+# own on a copy that is saved first, as this stage's database until the repair saves it again.
 set named_spef [stage_report eco named.spef]
 if {[info exists ::env(ECO_EXTRACTION)]} {
   load_clocked_stage route
-  separate_names
   save_stage
   define_process_corner -ext_model_index 0 $::platform_dir/rcx_patterns.rules
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
@@ -30,43 +28,62 @@ foreach scene {SS FF} {
 puts [timing_line "routed"]
 
 # REPAIR
-# Setup and hold are repaired on the extracted wires, with small margins for the difference to
-# sign-off's own extraction.
+# Only real misses on the extracted wires are repaired, with no margin: sign-off's extraction gave
+# the same hold slack as the flow's in run r07, and each change here costs a detailed route. The
+# incremental global route starts ahead of the first edit, so that it sees every net that the
+# repair makes or changes.
 log_step "repair"
 set snapshot [instance_snapshot]
-buffer_bare_ports BUFx4_ASAP7_75t_L {clk cfg_clk}
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
-set changed [changed_instances $snapshot]
-puts "eco: [llength $changed] instances new, resized or moved by repair"
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.10
+global_route -start_incremental
 
-# ROUTING OF THE CHANGES
+# scan_mode is held by case analysis in every mode of sign-off, but the flow frees it for repair.
+buffer_bare_ports BUFx4_ASAP7_75t_L [list clk cfg_clk $scan_mode_port]
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 0
+set changed [changed_instances $snapshot]
+puts "eco: [llength $changed] instances new or resized by repair"
+
+# PLACEMENT OF THE CHANGES
+log_step "placement of the changes"
 if {$changed ne {}} {
-  log_step "placement of the changes"
-  global_route -start_incremental
   place_changed_cells $changed
   set changed [changed_instances $snapshot]
-  puts "eco: [unroute_nets_of $changed] nets unrouted around [llength $changed] instances"
-  global_route -end_incremental
   check_placement -verbose
+}
+
+set open_nets [changed_nets $snapshot]
+puts "eco: [unroute_nets $open_nets] nets unrouted around [llength $changed] new or resized instances"
+global_route -end_incremental
+
+# DETAILED ROUTE
+if {$open_nets ne {}} {
+  log_step "detailed route"
   global_connect
   check_supply_pins
-
-  log_step "detailed route"
-  set_routing_layers -signal $signal_layers -clock $clock_layers
   set violations_file [stage_report eco drc.rpt]
-  detailed_route -output_drc $violations_file -verbose 1
+  route_open_nets $violations_file
   if {![design_is_routed -verbose]} {
     utl::error FLW 53 "the design has unrouted nets after the ECO"
   }
-  report_router_violations $violations_file
+  if {[report_router_violations $violations_file] > 0} {
+    utl::error FLW 55 "the ECO's detailed route left violations"
+  }
 }
 save_stage
 
 # REPORTS
+# With nothing changed, the database is the named copy and the SPEF read above is its own.
 log_step "reports"
-extract_routed_parasitics eco
+if {$open_nets eq {}} {
+  file copy -force $named_spef [stage_file eco spef]
+} else {
+  extract_routed_parasitics eco
+}
 report_utilization
 report_stage_timing eco
 end_stage

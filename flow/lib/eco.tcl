@@ -1,0 +1,185 @@
+# CHANGES
+# The master, location and nets of every instance, to find what a repair changed. A pin swap or a
+# removed buffer changes only the nets.
+proc instance_snapshot {} {
+  set snapshot [dict create]
+  foreach instance [[ord::get_db_block] getInsts] {
+    dict set snapshot [$instance getName] [instance_state $instance]
+  }
+  return $snapshot
+}
+
+proc instance_state {instance} {
+  set nets {}
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$instance getMaster] getName] {*}[$instance getLocation] $nets]
+}
+
+# New, resized or moved instances
+proc changed_instances {snapshot} {
+  set changed {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    set name [$instance getName]
+    if {![dict exists $snapshot $name]
+        || [lrange [dict get $snapshot $name] 0 2] ne [lrange [instance_state $instance] 0 2]} {
+      lappend changed $instance
+    }
+  }
+  return $changed
+}
+
+# Every net of a new, resized or moved instance, and the old and new net of a pin that changed
+# nets
+proc changed_nets {snapshot} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    set now [instance_state $instance]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $now} {
+      continue
+    }
+    set moved [expr {![dict exists $snapshot $name] || [lrange [dict get $snapshot $name] 0 2] ne [lrange $now 0 2]}]
+    set before [expr {[dict exists $snapshot $name] ? [lindex [dict get $snapshot $name] 3] : {}}]
+    foreach net_name [lindex $now 3] old_name $before {
+      if {$moved || $net_name ne $old_name} {
+        foreach candidate [list $net_name $old_name] {
+          if {$candidate ne ""} {
+            dict set nets $candidate 1
+          }
+        }
+      }
+    }
+  }
+  set changed {}
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+# PORT BUFFERS
+# A port is bare when logic meets it directly: an input that reaches any cell other than a buffer
+# or inverter, or an output whose driver is no buffer or inverter. The clocks, the static ports and
+# the outputs of tie cells carry no signal and are left alone.
+proc bare_ports {exempt_ports} {
+  set bare {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in $exempt_ports} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports [$port getName]]]] ne "X"} {
+      continue
+    }
+    set direction [$port getIoType]
+    foreach iterm [$net getITerms] {
+      set meets [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {$meets && ![is_buffer [[$iterm getInst] getMaster]]} {
+        lappend bare $port
+        break
+      }
+    }
+  }
+  return $bare
+}
+
+# The buffer goes beside the port for an input and beside the driver for an output, so that it
+# drives the long wire in both cases.
+proc buffer_bare_ports {buffer exempt_ports} {
+  set count 0
+  foreach port [bare_ports $exempt_ports] {
+    set net [$port getNet]
+    set anchor [$port getBBox]
+    if {[$port getIoType] eq "OUTPUT"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set anchor [$iterm getBBox]
+        }
+      }
+    }
+    set location [list [ord::dbu_to_microns [$anchor xCenter]] [ord::dbu_to_microns [$anchor yCenter]]]
+    set name [$port getName]
+    insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -location $location \
+      -buffer_name port_buffer_$count -net_name port_net_$count
+    puts "port buffers: $name buffered at $location"
+    incr count
+  }
+  puts "port buffers: $count ports buffered"
+  return $count
+}
+
+# LEGALIZATION
+# Only new and resized cells may move, so the routed neighbours keep their wires.
+proc place_changed_cells {changed} {
+  set movable [dict create]
+  foreach instance $changed {
+    dict set movable [$instance getName] 1
+  }
+  set locked {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[$instance getPlacementStatus] eq "PLACED" && ![dict exists $movable [$instance getName]]} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  }
+  detailed_placement
+  foreach instance $locked {
+    $instance setPlacementStatus PLACED
+  }
+}
+
+# UNROUTING
+proc signal_nets_of {instances} {
+  set nets [dict create]
+  foreach instance $instances {
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc unroute_nets {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [llength $nets]
+}
+
+# DETAILED ROUTE OF THE CHANGES
+# A pin that lost its access point stops the router (DRT-1231), also on nets that the ECO did not
+# touch. The nets of that pin's cell are unrouted as well and the route is run once more.
+proc route_open_nets {violations_file} {
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $violations_file -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set blocked {}
+    foreach {- name} [regexp -all -inline {No access point for ([^/ ]+)/} $log] {
+      set instance [[ord::get_db_block] findInst $name]
+      if {$instance ne "NULL"} {
+        lappend blocked $instance
+      }
+    }
+    if {$round > 1 || $blocked eq {}} {
+      error $message
+    }
+    puts "eco route: [unroute_nets [signal_nets_of $blocked]] more nets unrouted on [llength $blocked] cells without pin access"
+  }
+}
