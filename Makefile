@@ -155,10 +155,14 @@ picture: place
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place/$(DESIGN).def $(BUILD)/place/$(DESIGN).png
 
 # CONTINUOUS INTEGRATION
-# The bench and the flow run side by side in two lanes, each step in turn within its lane. Every
-# step runs even when an earlier one fails, so one run reports all of them.
+# The bench runs beside the flow. Once the placed database exists, its checks run in two more
+# lanes side by side. Every step runs even when an earlier one fails, so one run reports all of
+# them, except that the placed checks are not started on a failed build, which would rebuild it
+# twice at once; they are then counted as failed.
 CI_CHECKS := bench reset-check
-CI_FLOW := synth floorplan pdn place early check check-faults-early
+CI_BUILD := synth floorplan pdn place
+CI_PLACED := early check
+CI_FAULTS := check-faults-early
 CI_LOGS := build/ci-logs
 
 ci:
@@ -175,13 +179,20 @@ ci:
 	  done; \
 	}; \
 	lane $(CI_CHECKS) > $(CI_LOGS)/checks.lane & \
-	lane $(CI_FLOW) > $(CI_LOGS)/flow.lane; \
+	lane $(CI_BUILD) > $(CI_LOGS)/build.lane; \
+	if grep -q FAILED $(CI_LOGS)/build.lane; then \
+	  for step in $(CI_PLACED) $(CI_FAULTS); do echo "ci: $$step FAILED, not run after a failed build"; done \
+	    > $(CI_LOGS)/placed.lane; \
+	else \
+	  lane $(CI_PLACED) > $(CI_LOGS)/placed.lane & \
+	  lane $(CI_FAULTS) > $(CI_LOGS)/faults.lane; \
+	fi; \
 	wait; \
-	cat $(CI_LOGS)/checks.lane $(CI_LOGS)/flow.lane; \
+	cat $(CI_LOGS)/*.lane; \
 	passed=$$(cat $(CI_LOGS)/*.lane | grep -c '^ci: [^ ]* passed'); \
 	failed=$$(cat $(CI_LOGS)/*.lane | grep -c '^ci: [^ ]* FAILED'); \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_CHECKS) $(CI_FLOW)) ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_CHECKS) $(CI_BUILD) $(CI_PLACED) $(CI_FAULTS)) ]
 
 # SIGN-OFF
 # Rebuilds whatever changed up to GDS and the hand-off views, then runs the sign-off command and the

@@ -71,3 +71,58 @@ on the full route had taken 48 minutes. The port rule buffered 182 ports where
 sign-off named 15, and why it took the other 167 was not traced either. A
 detailed route pass over the whole design takes about 45 minutes even for 392
 nets.
+
+r07c: the cause of the M1 markers
+=================================
+
+The ECO procedures of commit 870d01b, on a copy of the r07 routed database, at
+4 threads. The repair changed 33 cells (15 port buffers, 7 slew buffers and one
+resize for 8 slew misses, 10 hold buffers) and unrouted 62 nets. Legalization
+placed all 33 within 9.5 um of their targets, and ``check_placement`` was
+clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - router pass
+     - mode
+     - minutes
+     - violations
+     - M1 spacing
+   * - 0
+     - incremental, whole die
+     - 25.2
+     - 552
+     - 274
+   * - 1
+     - incremental, whole die
+     - 30.4
+     - 417
+     - 274
+   * - 2
+     - incremental
+     - 5.9
+     - 417
+     - 274
+   * - 3
+     - DRC mode
+     - 5.8
+     - 0
+     - 0
+
+The M1 markers are the new V1 landings and patches of the open nets against
+the landings that untouched neighbours already have on the same or the next
+cell. In its incremental passes the router never rips up a net that has wires,
+so the markers stay until the first pass in DRC mode, which cleared them all.
+r07b was stopped in its second pass, before that. Placement padding was tried
+(one site each side) and made no difference, so it was dropped.
+
+This run did not save a database. To shorten the whole-die passes, about
+47,000 nets far from the changes had been made special, so that the router
+skipped them. The router does not read the ordinary wires of special nets, so
+it could have routed over them unseen, and after pass 3 it crashed while
+writing access points. That shortcut is not in the stage. The committed
+stage on the same copy reached the same 15 ports, 33 cells and 62 nets and was
+stopped at pin access, because the route stage of r08 held 22 GB at the time and an
+ECO route needs 20 to 25 GB. A clean ECO route with the committed stage has not
+been shown yet.
