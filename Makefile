@@ -195,22 +195,35 @@ ci:
 	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_CHECKS) $(CI_BUILD) $(CI_PLACED) $(CI_FAULTS)) ]
 
 # SIGN-OFF
-# Rebuilds whatever changed up to GDS and the hand-off views, then runs the sign-off command and the
-# project's own checks. Every step runs even when an earlier one fails. RECORD=1 renews
-# runs/signoff.csv with this run's figures.
-SIGNOFF_STEPS := signoff-run scan-check reset-check vt-mix check-final utilization rf-port-slack \
-	views-check clock-report check-faults-early check-faults-final
+# Rebuilds whatever changed up to GDS and the hand-off views, then runs the sign-off command in one
+# lane and the project's own checks in another beside it. Every step runs even when an earlier one
+# fails. Each step's output is in build/signoff-logs. RECORD=1 renews runs/signoff.csv with this
+# run's figures.
+OWN_CHECKS := scan-check reset-check vt-mix check-final utilization rf-port-slack views-check clock-report \
+	check-faults-early check-faults-final
+SIGNOFF_LOGS := build/signoff-logs
 
 signoff: views
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
-	  else result=FAILED; failed=$$((failed + 1)); fi; \
-	  echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; \
+	lane() { \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	      echo "signoff: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	      echo "signoff: $$step FAILED in $$(( $$(date +%s) - start )) s, log in $(SIGNOFF_LOGS)/$$step.log"; \
+	    fi; \
+	  done; \
+	}; \
+	lane signoff-run > $(SIGNOFF_LOGS)/signoff.lane & \
+	lane $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own.lane; \
+	wait; \
+	tail -n 3 $(SIGNOFF_LOGS)/signoff-run.log; \
+	cat $(SIGNOFF_LOGS)/signoff.lane $(SIGNOFF_LOGS)/own.lane; \
+	passed=$$(cat $(SIGNOFF_LOGS)/*.lane | grep -c '^signoff: [^ ]* passed'); \
+	failed=$$(cat $(SIGNOFF_LOGS)/*.lane | grep -c '^signoff: [^ ]* FAILED'); \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words signoff-run $(OWN_CHECKS)) ]
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 4 $(if $(RECORD),--record)

@@ -66,11 +66,12 @@ if {$open_nets ne {}} {
   global_connect
   check_supply_pins
   set violations_file [stage_report eco drc.rpt]
-  route_open_nets $violations_file
+  set violations [route_open_nets $violations_file]
+  puts "eco route: $violations violations"
   if {![design_is_routed -verbose]} {
     utl::error FLW 53 "the design has unrouted nets after the ECO"
   }
-  if {[report_router_violations $violations_file] > 0} {
+  if {$violations > 0 || [report_router_violations $violations_file] > 0} {
     utl::error FLW 55 "the ECO's detailed route left violations"
   }
 }

@@ -160,18 +160,34 @@ proc unroute_nets {nets} {
 }
 
 # DETAILED ROUTE OF THE CHANGES
+# The router's own schedule makes two incremental passes over the whole die, about 45 minutes each
+# here, which never rip up an untouched neighbour, and only then turns to DRC mode, which cleared
+# the new landings' clashes with neighbours in run r07c. So one incremental pass routes the open
+# nets and every pass after it runs in DRC mode. The steps take the size, offset, maze iterations,
+# the DRC, marker and fixed-shape costs, the marker decay, the rip-up mode (3 incremental, 0 DRC)
+# and whether to follow the guides.
+proc route_open_passes {violations_file} {
+  detailed_route -output_drc $violations_file -verbose 1 -single_step_dr
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  foreach offset {0 -1 -2 -3 -4 -5 -6} {
+    drt::step_dr 7 $offset 8 8 32 16 0.95 0 0
+  }
+  drt::step_end
+}
+
 # A pin that lost its access point stops the router (DRT-1231), also on nets that the ECO did not
-# touch. The nets of that pin's cell are unrouted as well and the route is run once more.
+# touch. The nets of that pin's cell are unrouted as well and the route is run once more. Returns
+# the router's own count of violations.
 proc route_open_nets {violations_file} {
   for {set round 1} {1} {incr round} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $violations_file -verbose 1} message]
+    set failed [catch {route_open_passes $violations_file} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      return
+      return [drt::detailed_route_num_drvs]
     }
     set blocked {}
-    foreach {- name} [regexp -all -inline {No access point for ([^/ ]+)/} $log] {
+    foreach {- name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $log] {
       set instance [[ord::get_db_block] findInst $name]
       if {$instance ne "NULL"} {
         lappend blocked $instance
