@@ -129,3 +129,18 @@ The mean insertion fell by 31 ps, still above the plan's 300 ps, and the skew
 rose by 5 ps, since the SLVT tree and the LVT delay buffers scale apart between
 the corners. Both targets stay missed, with the causes above: the long
 top-level nets and the north-edge leaves.
+
+Detailed route and ECO
+======================
+
+The detailed route (12 threads) took 2 h 5 min and ended with no violation
+after eight passes (20,437, 3,481, 2,976, 85, 7, 3, 3, 0), with 494,797 um of
+wire. On its own extraction the flow read setup +27.2 ps at SS and hold
+-5.3 ps at FF (TNS -13.1 ps), all five misses on scan inputs (SI) of shift
+paths in lane 5 and one realigner capture flop.
+
+The ECO stage found no port without a buffer and no slew, capacitance or setup
+miss, inserted 5 hold buffers and unrouted 10 nets. Its first route stopped on
+DRT-1231 at a scan enable pin that the ECO had not touched
+(``u_search.g_lane[1].u_lane.window_q[116]``), so the nets of that cell were
+unrouted as well and the route started again.

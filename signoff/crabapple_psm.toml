@@ -80,6 +80,18 @@ names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
 reason = "no register has a writable bit above bit 15, so the upper half of the write data is never read"
 
 
+[[rebuilt]]
+committed = "views/crabapple_psm.lef"
+built = "$build/views/crabapple_psm.lef"
+
+[[rebuilt]]
+committed = "views/crabapple_psm_SS.lib"
+built = "$build/views/crabapple_psm_SS.lib"
+
+[[rebuilt]]
+committed = "views/crabapple_psm_FF.lib"
+built = "$build/views/crabapple_psm_FF.lib"
+
 [power]
 workload = "test=workload"
 mode = "func"
