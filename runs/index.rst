@@ -127,6 +127,15 @@ ideal and wires are estimated from placement.
      - 0
      - n/a
      - 54.6% (cells 8,278 um2), 13 clock leaves over the fanout limit
+   * - r08
+     - 315fc5c
+     - whole flow, ECO, final, views, whole sign-off
+     - +27.8 (signoff)
+     - 0
+     - -0.26 (FF), one scan input
+     - 0
+     - 0 beyond stock (66 of 330 windows)
+     - 54.6%, 8,144 um2 of cells, 51,462 cells
 
 Records:
 

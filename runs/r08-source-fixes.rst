@@ -144,3 +144,75 @@ miss, inserted 5 hold buffers and unrouted 10 nets. Its first route stopped on
 DRT-1231 at a scan enable pin that the ECO had not touched
 (``u_search.g_lane[1].u_lane.window_q[116]``), so the nets of that cell were
 unrouted as well and the route started again.
+
+The second route took one incremental pass (31 minutes, ending with 2,987
+markers, 2,118 of them M1 spacing, all far from the 15 rerouted nets) and
+DRC-mode passes (22, 7, 7, 0). The stage took 93 minutes in all. After it
+the flow read setup +27.8 ps and hold -0.26 ps at FF on one other scan input,
+``u_search.g_lane[3].u_lane.window_q[86]``: the repair had no margin, and the
+DRC-mode passes redrew wires near that path.
+
+Sign-off
+========
+
+``make signoff RECORD=1`` on the final database, with ``signoff run`` (42
+minutes, 4 cores) beside the project's checks. Excerpts of the reports are in
+``r08/`` (``scripts/signoff_excerpts.py``)::
+
+    SIGNOFF FAIL crabapple_psm (not signed off): 25 passed; failed: slack, clocks, electrical; open: mutants;
+    not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r07
+     - r08
+   * - setup at SS, func
+     - +24.9 ps
+     - +27.8 ps
+   * - hold at FF
+     - +1.8 ps (func), -62.7 ps (shift, fixed in the constraints since)
+     - -0.26 ps on one endpoint, both modes
+   * - slew over 200 ps at SS
+     - 27 pins
+     - none
+   * - ports without a buffer
+     - 15
+     - none
+   * - clock slew at TT (60 ps)
+     - pass
+     - 7 pins at 68.3 ps
+   * - clk at the flops, SS (own script)
+     - 323 to 376 ps, mean 344, spread 52.7
+     - 287 to 352 ps, mean 317, spread 64.6
+   * - IR drop
+     - 1.79%
+     - 1.80%
+   * - power, sustained workload
+     - 63.4 mW
+     - 65.5 mW
+   * - placed cells
+     - 51,772
+     - 51,462
+   * - SLVT share
+     - 0.7%
+     - 3.3%
+   * - register file read port, worst
+     - +177.7 ps
+     - +258.5 ps
+
+``electrical`` failed only because the pending rows for slew and port buffers
+had nothing left under them; both rows are removed. ``slack`` failed on the
+one hold miss above, and ``clocks`` on seven clock pins of one gated leaf of
+the input unit (``clknet_3_2_0_u_input.g_luma_rows[1].first_clk``, an SLVT
+BUFx24 driving 9 registers) at 68.3 ps of slew at TT against 60 ps; r07's LVT
+tree passed, and that leaf was not analysed further. Both are listed in
+``signoff/pending``. The project's own checks all passed but the clock report
+(insertion and skew, listed): the scan shift simulation, the reset check, Vt
+mix, the floorplan rules on the final database, utilization, the register file
+ports, the integration checks of the views, and both groups of bad-input cases
+(7 early and 12 final cases, each caught).
+
+After this run the ECO stage repairs hold with a 3 ps margin. That change has
+not been run.

@@ -8,91 +8,151 @@ all four shots into full R, G and B. It is one flat ASAP7 hard macro,
 `crabapple_psm`, with seven SRAM macros, aimed at 1.06 GHz (943 ps) at SS
 0.63 V 100 C with hold met at FF.
 
-![Routed layout](doc/images/crabapple_psm_routed.png)
+![Layout](doc/images/crabapple_psm_routed.png)
 
-Routed and filled layout of run r07 (commit ab4804e), metal M2 to M9 drawn
-from its GDS by `scripts/routed_picture.py` (commit 4de0f95): the M9
-(dark, vertical) and M8 (grey, horizontal) supply mesh over the signal routing,
-the SRAMs as the open areas of M5 straps (luma buffers north-west, shot
-buffers east), and the monitor keep-out free of M2 to M4 in the south-east.
+Final layout of run r08 (commit 315fc5c), drawn from its final DEF by
+`scripts/routed_picture.py`: the seven SRAMs (luma buffers north-west, shot
+buffers east, the vector queue south), the monitor keep-out in the south-east
+corner, the pin edges of each interface, and the standard cells shaded by the
+unit they belong to.
 
-**Status: not signed off.** The RTL is frozen at commit a248ca1, and the
-outline and pins with it (design specification, section RTL freeze). The whole
-flow runs from RTL to GDS and hand-off views, and one whole `make signoff`
-(run r07, commit ab4804e) ended with SIGNOFF FAIL: 25 checks passed, slack and
-electrical failed, mutants are open. The shift-mode hold misses are cleared by
-a constraint fix after that run (checked with `signoff run --only slack`); the
-slew and port-buffer misses wait for the ECO stage, whose route has not
-completed yet (runs r07a, r07b).
+**Status: not signed off.** The RTL is frozen at commit a248ca1, with the
+outline and pins. Run r08 rebuilt the whole flow from synthesis at commit
+315fc5c, with the electrical and naming faults of r07 mended at their source,
+and its `make signoff` ended with SIGNOFF FAIL: 25 checks passed; slack failed
+by 0.26 ps of hold on one endpoint, clocks by 7 clock pins over the slew limit
+at TT, and electrical only because two pending rows had nothing left under
+them (both rows are removed); mutants are open. Every project script passed
+but the clock report, which measures the plan's insertion and skew targets.
 
 ## Targets and results
 
 Figures are at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
-with 5% OCV, from `signoff` on extracted parasitics unless the row says
-otherwise.
+with 5% OCV, from `signoff` on extracted parasitics, in the whole `make
+signoff` of run r08 (commit 315fc5c), unless the row says otherwise. "r08
+build" marks the project's own scripts in the same `make signoff`.
 
-| target (the specification's) | measured | run, commit |
+| target (the specification's) | measured | run |
 |---|---|---|
-| core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +24.9 ps, func mode; +811 ps in shift mode | r07, ab4804e |
-| hold at FF, 8 ps uncertainty | func: +1.8 ps at FF, +5.8 ps at TT, +10.1 ps at SS. shift: -91.7 ps at SS on `rst_n` into its synchronizer (missed in r07); all 36 slack items pass with the corrected shift constraints (shift hold +1.8 ps at FF) | r07, ab4804e; `signoff run --only slack` with the constraints of db4fbac |
-| slew 200 ps, port buffers | 27 pins over at SS (worst 418.6 ps), 15 ports without a buffer (missed, listed) | r07, ab4804e |
-| clock insertion below 300 ps, skew below 30 ps at SS | 323 to 376 ps at the flops (mean 344 ps), skew 52.7 ps, SRAM clock pins 263 to 314 ps, `scripts/clock_report.tcl` on the extracted final database; `signoff` gives the same mean and skew (missed, listed) | r07, r07 build |
-| port registers near the mean clock arrival | within 25.5 ps (`clocks` passes) | r07 |
-| static IR drop within 3% per rail | 1.79% (12.5 mV), fed at the M9 pin straps | r07 |
-| power of the sustained workload | 63.4 mW, of which 43.5 mW the SRAMs at the specification's figures | r07 |
-| DRC, LVS, routing | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass, 0 router violations | r07 |
-| bench matches the bit-exact model | 16 of 16 items, all 12 runs, on RTL and on the synthesized and final netlists | r07 |
-| sustained rate, 192 cycles per tile or fewer | 174 cycles per tile; 168 inside a band | r07 |
-| coverage 90% of lines and branches | 100% of lines, 98.9% of branches | r07 |
-| mutants: 85% of 30, 70% of 20 in control | 83% (25 of 30, open, listed), 90% (18 of 20) | r07 |
-| equivalence and structure | final netlist equals the synthesized one and the RTL; crossings pass | r07 |
-| planned size about 51,000 cells | 40,776 logic cells synthesized; 51,772 placed cells after route (3,686 of them hold buffers), 96,350 fill cells | r07 |
-| outline 1.5:1 at 48% starting utilization | 219.51 x 146.34 um die, 47.8% at sizing, 50.1% at the floorplan, 54.6% routed | r07 |
-| SLVT at most 32% of cells | 0.7% (383 of 51,772), `scripts/vt_mix.tcl` | r07 build |
-| register file read in one cycle, no exception | worst port slack +177.7 ps (lane 1), 93.4 to 101.1 um2 per port, `scripts/rf_port_check.sh` | r07 build |
-| 24 scan chains of at most 450 flops | 22 of 438, one of 424, the `cfg_clk` chain of 65; the shift simulation passes on the final database | r07 build |
-| no unknown control output after reset | Icarus four-state check passes (1,082 `clk` and 204 `cfg_clk` edges) | r07 build |
+| core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +27.8 ps in func mode, +814.8 ps in shift mode | r08 |
+| hold at FF, 8 ps uncertainty | -0.26 ps on one scan input of 21,203 endpoints, in both modes (missed, listed); +10.0 ps at TT, +12.1 ps at SS | r08 |
+| slew 200 ps, capacitance, fanout, port buffers | no pin over at any corner, every port buffered (27 slew pins and 15 bare ports in r07) | r08 |
+| clock slew 60 ps | 7 clock pins of one gated leaf at 68.3 ps at TT (missed, listed); SS and FF pass | r08 |
+| clock insertion below 300 ps, skew below 30 ps at SS | 287.1 to 351.7 ps at the flops (mean 317.3 ps), spread 64.6 ps, SRAM clock pins 214 to 253 ps, `scripts/clock_report.tcl` (missed, listed) | r08 build |
+| port registers near the mean clock arrival | within 22.1 ps of the mean at SS (`clocks` port skew passes) | r08 |
+| static IR drop within 3% per rail | 1.80% (12.6 mV), fed at the M9 pin straps | r08 |
+| power of the sustained workload | 65.5 mW, of which 43.5 mW the SRAMs at the specification's figures | r08 |
+| DRC, LVS, routing | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass, 0 router violations | r08 |
+| bench matches the bit-exact model | 16 of 16 items, all 12 runs, on RTL and on the synthesized and final netlists | r08 |
+| sustained rate, 192 cycles per tile or fewer | 174 cycles per tile | r08 |
+| coverage 90% of lines and branches | 100% of lines, 98.9% of branches | r08 |
+| mutants: 85% of 30, 70% of 20 in control | 83% (25 of 30, open, listed), 90% (18 of 20) | r08 |
+| equivalence and structure | final netlist equals the synthesized one and the RTL; crossings pass | r08 |
+| planned size about 51,000 cells | 40,776 logic cells synthesized (`size`: at most 76,500); 51,462 placed cells after the ECO | r08 |
+| outline 1.5:1 at 48% starting utilization | 219.51 x 146.34 um die, 47.8% at sizing, 50.2% at the floorplan, 54.6% routed | r08 |
+| SLVT at most 32% of cells | 3.3% (1,715 of 51,462), `scripts/vt_mix.tcl` | r08 build |
+| register file read in one cycle, no exception | worst port slack +258.5 ps (lane 6), `scripts/rf_port_check.sh` | r08 build |
+| 24 scan chains of at most 450 flops | 22 of 438, one of 424, the `cfg_clk` chain of 65; the shift simulation passes on the final database | r08 build |
+| no unknown control output after reset | Icarus four-state check passes | r08 build |
+| floorplan rules on the final database | 17 of 17 pass (`scripts/check_floorplan.tcl`) | r08 build |
+| hand-off views agree with the plan, the GDS and flat timing | `scripts/check_views.sh` passes; the committed LEF and Liberty equal the built ones (`rebuilt`) | r08 build |
 
-"r07 build" marks the project's own scripts, run by the same `make signoff`
-on the final database of that run.
+Run records are in `runs/` (`runs/index.rst` lists every run). Short excerpts
+of r08's sign-off reports are in `runs/r08/`: the worst setup and hold path
+of each mode and corner, the slew, capacitance and fanout reports, the IR
+figures and the check summary, written by `scripts/signoff_excerpts.py`. The
+open items are in `signoff/pending`.
 
-Run records are in `runs/`, the open items in `signoff/pending`.
+## Closed and open
 
-### Open
+Closed by run r08, each at its cause in the flow that builds the database:
 
-- Slew (27 pins) and port buffers (15 ports), from r07. The ECO stage
-  (`make eco`) adds them, with setup and hold repair on the extracted wires,
-  but its first run stopped with 744,269 router markers (r07a), and its second
-  left 3,230 after its first pass, 2,258 of them M1 spacing around the cells it
-  placed, and was stopped (r07b). It stays out of the chain to `final`.
-- Clock insertion and skew against the plan's 300 ps and 30 ps.
-- Mutants 25 of 30 against a bar of 26; the five survivors are equivalent at
-  the ports as far as the specification goes (reasons in `signoff/pending`).
-- The locked limits give `cells = 102000` where the requirements plan 51,000
-  (`planned_cells` in `signoff/pending`).
-- The floorplan check (`scripts/check_floorplan.tcl`) runs on the placed
-  database. On the routed one its port-register walk, which follows at most
-  three cells, stops in the hold-buffer chains on the inputs (286 ports). Its
-  rules on routed wires pass there but have not been shown failing on a bad
-  routed input.
+- Port buffers. Every signal port gets a buffer at the floorplan, where its
+  pin is placed, and each scan chain starts and ends on a buffer beside its
+  pins. Sign-off finds no port without a buffer (15 in r07), and the ECO stage
+  found none to add.
+- Slew. The reset bypass net that `repair_design` skipped under `scan_mode`'s
+  case analysis is repaired now that the flow frees `scan_mode`, the macro
+  clock buffers are stronger, and slew is repaired with margins chosen from
+  r07's routed slews (15% after the tree, 20% after global route). Sign-off
+  finds no slew, capacitance or fanout miss at any corner (27 slew pins in r07).
+- The three faults that r07's final stage patched: the grid's M6 landings
+  (seven cut rows, 0.534 um), buffers named after their nets, and a net keeping
+  a scan output's name. The final stage now changes nothing but fill.
+- Each stage hashes only the files that it sources; the stitch and the
+  leaf-order restitch share one chain-cutting procedure, which no longer lets a
+  chain end on a synchronizer first stage (chain 23 did in r07).
+- The ECO stage is in the chain to `final` and routed its real change clean:
+  5 hold buffers, 15 nets rerouted, 0 router violations after one incremental
+  and six DRC-mode passes.
+- The floorplan check runs on the final database in `make signoff`, through
+  buffer chains of any length, and its routed-wire rules are seen to fail on a
+  bad routed input.
+- The hand-off views are built by `make views`, committed under `views/`, and
+  checked for integration (`make views-check`, all checks pass on r08).
 
-### Weaknesses known, not yet mended
+Open, each in `signoff/pending` with its cause:
 
-- Three faults are repaired in the final stage instead of where they arise,
-  because mending them at the source reruns the flow from the power grid or
-  the scan stitch: the grid's M5 to M8 stacks land on 1.6 um of M6
-  (`flow/crabapple_psm/pdn.tcl`), the restitched chains leave a net with a
-  scan output's name (`flow/lib/chains.tcl`), and `insert_buffer` gives a
-  buffer its net's name (`flow/lib/closure.tcl`).
-- Each late stage hashes the whole closure library, so any edit there reruns
-  the flow from the scan stitch.
-- `flow/lib/chains.tcl` repeats the chain-cutting loop of
-  `flow/lib/scan.tcl`; the SRAM models in `tb/models/` are three near-copies.
-- `signoff`'s DRC ran on 66 of the die's 330 windows.
+- Hold at FF misses by 0.26 ps on one scan input of 21,203 endpoints. The ECO
+  repaired hold with no margin and its DRC-mode passes then redrew wires
+  around the change. The stage now repairs with a 3 ps margin, which has not
+  been run.
+- Clock slew at TT: 7 pins of one gated leaf of the input unit reach 68.3 ps
+  against 60 ps. r07's LVT tree passed; the tree's own nets get no slew
+  margin. Not analysed further.
+- Clock insertion and skew against the plan's 300 ps and 30 ps: 287 to 352 ps
+  at the flops (mean 317 ps, 344 ps in r07) and a spread of 64.6 ps. SLVT tree
+  buffers were the one attempt; the latest leaves are set by a long upper tree
+  level and by input-stream leaves strung along the north edge.
+- Mutants 25 of 30 against a bar of 26. No test at the ports catches the five
+  survivors, and the bench may not reach inside the design (reasons in
+  `signoff/pending`).
+- Release 1.0 has not been made: `signoff run --release` compares with the
+  recorded figures, which this run renewed, so it needs a run of its own after
+  them.
+
+Weaknesses known, not yet mended:
+
+- When the ECO reads the routed database again, the router's first pass
+  reports about 3,000 M1 and M2 spacing markers far from the changes (2,987 in
+  r08's ECO, for 15 rerouted nets), which its DRC-mode passes then clear. The
+  cause is not found, and the ECO took 93 minutes for 15 nets.
+- `signoff`'s DRC samples windows of the die rather than all of it.
+- The SRAM models in `tb/models/` are three near-copies.
+
+## Hand-off views
+
+`make views` writes the views from the final database into
+`build/crabapple_psm/views/`, one OpenROAD session per corner, so that no
+model mixes corners:
+
+| view | file | committed |
+|---|---|---|
+| GDS | `build/crabapple_psm/final/crabapple_psm.gds` | no |
+| LEF abstract | `crabapple_psm.lef` | `views/crabapple_psm.lef` |
+| Liberty, SS and FF | `crabapple_psm_SS.lib`, `crabapple_psm_FF.lib` | `views/` |
+| netlist | `crabapple_psm.v` | no |
+| SPEF at SS and FF | `crabapple_psm_SS.spef`, `crabapple_psm_FF.spef` | no |
+| SDC of each mode, written by the tool | `crabapple_psm_func.sdc`, `crabapple_psm_shift.sdc` | no |
+
+The committed LEF and Liberty files are checked by `signoff` (`rebuilt`) to
+equal the ones just built. `make views-check` runs the integration checks:
+the LEF against the frozen outline, the pin plan and the GDS, its
+obstructions, the ports across netlist, LEF and both Liberty files, the
+Liberty's port timing against flat timing of the routed block, and a top of
+one block instance timed at both corners (`scripts/check_views.sh`). The
+integrator's notes are in `doc/integration.rst`.
+
+## Release
+
+Release 1.0 has not been made. `signoff run --release` compares a run's
+figures with `runs/signoff.csv`, which r08's `make signoff RECORD=1` renewed,
+and it refuses `--record`, so the release needs a run of its own on the
+committed record. With the listed misses open, its verdict cannot be a pass.
 
 ## Documents
 
-- `doc/plan.rst`: the specification with floorplan and clocking
+- `doc/plan.rst`: the design specification with floorplan and clocking
 - `doc/interface.rst`: ports, beat formats, registers and reset behaviour
 - `doc/design_review.rst`: review findings and the runs that cover them
 - `doc/integration.rst`: notes for chip integration
@@ -108,28 +168,33 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset
-check in Icarus, synthesis, floorplan, power grid and placement,
-`signoff run --early` on the placed database, the floorplan check, and the
-early group of `tests/checks/run.sh`, which plants a bad input for each of the
-project's own checks and requires each check to fail on it. It takes about 30
-minutes on eight threads.
+It runs `signoff run --only lock,design,bench,coverage,mutants` and the
+four-state reset check in Icarus in one lane, and synthesis, floorplan, power
+grid and placement in another. On the placed database it then runs
+`signoff run --early` and the floorplan check beside the early group of
+`tests/checks/run.sh`, which plants a bad input for each of the project's own
+checks and requires each check to fail on it. A run from a clean clone took 22 minutes at
+four threads, beside a `make signoff`.
 
 `make signoff` rebuilds every stage whose inputs changed, up to the GDS and the
 hand-off views, and then runs the whole `signoff run` (both modes, SS, TT and
-FF) and the project's own checks: the scan shift simulation through every
-chain, the four-state reset check, the Vt mix, the floorplan rules and
-utilization, the register file's read-port slack, the cell count against the
-plan, clock insertion and skew, and both groups of bad-input cases. From a
-clean checkout it takes about five hours on 15 cores, most of it in detailed
-routing (12 threads, 2 h 11 min in run r06) and the sign-off run (52 minutes).
-`make signoff RECORD=1` also renews `runs/signoff.csv`.
+FF) beside the project's own checks: the scan shift simulation through every
+chain, the four-state reset check, the Vt mix, the floorplan rules on the
+final database, utilization, the register file's read-port slack, the
+integration checks of the views, clock insertion and skew, and both groups of
+bad-input cases. From an empty build it takes about four and a
+half hours on 15 cores: 2 h 5 min of detailed routing at 12 threads, the ECO
+stage (93 minutes in r08, for 5 hold buffers), and the sign-off run (42
+minutes) with the project's checks beside it. `make signoff RECORD=1` also renews
+`runs/signoff.csv`.
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `grt`,
-`route`, `final` and `views`, one database per stage under
-`build/crabapple_psm/`, each rerun when the content of its inputs changes.
-`make eco` runs the ECO stage on the routed database; it is not yet in the
-chain to `final`. Other targets: `make scan-check`, `clock-report`, `vt-mix`,
-`rf-port-slack` and `cell-count` on the final database, `make cases`
+`route`, `eco`, `final` and `views`, one database per stage under
+`build/crabapple_psm/`. A stage reruns when the content of its inputs changes:
+its script, every flow file that the script sources, and the previous stage.
+The ECO stage repairs what the extracted route still misses and routes only
+what it changed; with nothing to repair it saves the routed database as it is.
+Other targets: `make scan-check`, `clock-report`, `vt-mix`, `rf-port-slack`,
+`check-final` and `views-check` on the final database, `make cases`
 (regenerates `tests/cases/` from the model), `make utilization`, `make picture`
 (the placed database).
