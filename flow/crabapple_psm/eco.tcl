@@ -28,10 +28,10 @@ foreach scene {SS FF} {
 puts [timing_line "routed"]
 
 # REPAIR
-# Only real misses on the extracted wires are repaired, with no margin: sign-off's extraction gave
-# the same hold slack as the flow's in run r07, and each change here costs a detailed route. The
-# incremental global route starts ahead of the first edit, so that it sees every net that the
-# repair makes or changes.
+# Only misses on the extracted wires are repaired, because each change here costs a detailed route.
+# Hold gets a margin of 3 ps: in run r08 the DRC-mode passes redrew wires around the change and
+# left one repaired shift path 0.26 ps short. The incremental global route starts ahead of the
+# first edit, so that it sees every net that the repair makes or changes.
 log_step "repair"
 set snapshot [instance_snapshot]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -44,7 +44,7 @@ global_route -start_incremental
 buffer_bare_ports BUFx4_ASAP7_75t_L [list clk cfg_clk $scan_mode_port]
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 3
 set changed [changed_instances $snapshot]
 puts "eco: [llength $changed] instances new or resized by repair"
 
