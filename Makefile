@@ -154,6 +154,34 @@ clock-report: final
 picture: place
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place/$(DESIGN).def $(BUILD)/place/$(DESIGN).png
 
+# LANES
+# CI and sign-off run their steps in lanes side by side. lane_function defines the shell function
+# lane, which makes each step in turn with its output in a log of its own and prints a result line,
+# and on a failure the log's last lines.
+#   $(1) prefix of the result lines, $(2) log folder, $(3) lines of a failed step's log to print
+define lane_function
+lane() { \
+  for step in "$$@"; do \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then \
+      echo "$(1): $$step passed in $$(( $$(date +%s) - start )) s"; \
+    else \
+      echo "$(1): $$step FAILED in $$(( $$(date +%s) - start )) s, log in $(2)/$$step.log"; \
+      tail -n $(3) $(2)/$$step.log; \
+    fi; \
+  done; \
+}
+endef
+
+# Counts the result lines of every lane, and passes only when each of the steps passed.
+#   $(1) prefix of the result lines, $(2) log folder, $(3) the steps
+define lane_tally
+passed=$$(cat $(2)/*.lane | grep -c '^$(1): [^ ]* passed'); \
+failed=$$(cat $(2)/*.lane | grep -c '^$(1): [^ ]* FAILED'); \
+echo "$$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ] && [ $$passed -eq $(words $(3)) ]
+endef
+
 # CONTINUOUS INTEGRATION
 # The bench runs beside the flow. Once the placed database exists, its checks run in two more
 # lanes side by side. Every step runs even when an earlier one fails, so one run reports all of
@@ -167,17 +195,7 @@ CI_LOGS := build/ci-logs
 
 ci:
 	@mkdir -p $(CI_LOGS); rm -f $(CI_LOGS)/*; \
-	lane() { \
-	  for step in "$$@"; do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
-	      echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
-	    else \
-	      echo "ci: $$step FAILED in $$(( $$(date +%s) - start )) s, log in $(CI_LOGS)/$$step.log"; \
-	      tail -n 30 $(CI_LOGS)/$$step.log; \
-	    fi; \
-	  done; \
-	}; \
+	$(call lane_function,ci,$(CI_LOGS),30); \
 	lane $(CI_CHECKS) > $(CI_LOGS)/checks.lane & \
 	lane $(CI_BUILD) > $(CI_LOGS)/build.lane; \
 	if grep -q FAILED $(CI_LOGS)/build.lane; then \
@@ -189,10 +207,7 @@ ci:
 	fi; \
 	wait; \
 	cat $(CI_LOGS)/*.lane; \
-	passed=$$(cat $(CI_LOGS)/*.lane | grep -c '^ci: [^ ]* passed'); \
-	failed=$$(cat $(CI_LOGS)/*.lane | grep -c '^ci: [^ ]* FAILED'); \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CI_CHECKS) $(CI_BUILD) $(CI_PLACED) $(CI_FAULTS)) ]
+	$(call lane_tally,ci,$(CI_LOGS),$(CI_CHECKS) $(CI_BUILD) $(CI_PLACED) $(CI_FAULTS))
 
 # SIGN-OFF
 # Rebuilds whatever changed up to GDS and the hand-off views, then runs the sign-off command in one
@@ -205,25 +220,13 @@ SIGNOFF_LOGS := build/signoff-logs
 
 signoff: views
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; \
-	lane() { \
-	  for step in "$$@"; do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
-	      echo "signoff: $$step passed in $$(( $$(date +%s) - start )) s"; \
-	    else \
-	      echo "signoff: $$step FAILED in $$(( $$(date +%s) - start )) s, log in $(SIGNOFF_LOGS)/$$step.log"; \
-	    fi; \
-	  done; \
-	}; \
+	$(call lane_function,signoff,$(SIGNOFF_LOGS),0); \
 	lane signoff-run > $(SIGNOFF_LOGS)/signoff.lane & \
 	lane $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own.lane; \
 	wait; \
 	tail -n 3 $(SIGNOFF_LOGS)/signoff-run.log; \
 	cat $(SIGNOFF_LOGS)/signoff.lane $(SIGNOFF_LOGS)/own.lane; \
-	passed=$$(cat $(SIGNOFF_LOGS)/*.lane | grep -c '^signoff: [^ ]* passed'); \
-	failed=$$(cat $(SIGNOFF_LOGS)/*.lane | grep -c '^signoff: [^ ]* FAILED'); \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq $(words signoff-run $(OWN_CHECKS)) ]
+	$(call lane_tally,signoff,$(SIGNOFF_LOGS),signoff-run $(OWN_CHECKS))
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 4 $(if $(RECORD),--record)
