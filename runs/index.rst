@@ -118,6 +118,15 @@ ideal and wires are estimated from placement.
      - n/a
      - 3,230 router markers after the first pass (2,258 on M1)
      - 182 port buffers, 5 slew and 10 hold buffers added
+   * - r07c
+     - 870d01b
+     - ECO on a copy of r07's routed database, cause of the M1 markers
+     - stopped
+     - n/a
+     - n/a
+     - n/a
+     - 552 markers after pass 0 (274 M1), 0 after the first DRC-mode pass, then a crash; not saved
+     - 33 cells changed, 62 nets rerouted
    * - r08a
      - 5dc31cc
      - SLVT tree with clusters of 50, global route
@@ -146,5 +155,5 @@ Records:
 * `r05-balanced-tree.rst`
 * `r06-detailed-route.rst`
 * `r07-signoff.rst`
-* `r07a-eco.rst` (with r07b)
+* `r07a-eco.rst` (with r07b and r07c)
 * `r08-source-fixes.rst` (with r08a)

@@ -32,30 +32,30 @@ with 5% OCV, from `signoff` on extracted parasitics, in the whole `make
 signoff` of run r08 (commit 315fc5c), unless the row says otherwise. "r08
 build" marks the project's own scripts in the same `make signoff`.
 
-| target (the specification's) | measured | run |
+| target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +27.8 ps in func mode, +814.8 ps in shift mode | r08 |
-| hold at FF, 8 ps uncertainty | -0.26 ps on one scan input of 21,203 endpoints, in both modes (missed, listed); +10.0 ps at TT, +12.1 ps at SS | r08 |
-| slew 200 ps, capacitance, fanout, port buffers | no pin over at any corner, every port buffered (27 slew pins and 15 bare ports in r07) | r08 |
-| clock slew 60 ps | 7 clock pins of one gated leaf at 68.3 ps at TT (missed, listed); SS and FF pass | r08 |
-| clock insertion below 300 ps, skew below 30 ps at SS | 287.1 to 351.7 ps at the flops (mean 317.3 ps), spread 64.6 ps, SRAM clock pins 214 to 253 ps, `scripts/clock_report.tcl` (missed, listed) | r08 build |
-| port registers near the mean clock arrival | within 22.1 ps of the mean at SS (`clocks` port skew passes) | r08 |
-| static IR drop within 3% per rail | 1.80% (12.6 mV), fed at the M9 pin straps | r08 |
-| power of the sustained workload | 65.5 mW, of which 43.5 mW the SRAMs at the specification's figures | r08 |
-| DRC, LVS, routing | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass, 0 router violations | r08 |
-| bench matches the bit-exact model | 16 of 16 items, all 12 runs, on RTL and on the synthesized and final netlists | r08 |
-| sustained rate, 192 cycles per tile or fewer | 174 cycles per tile | r08 |
-| coverage 90% of lines and branches | 100% of lines, 98.9% of branches | r08 |
-| mutants: 85% of 30, 70% of 20 in control | 83% (25 of 30, open, listed), 90% (18 of 20) | r08 |
-| equivalence and structure | final netlist equals the synthesized one and the RTL; crossings pass | r08 |
-| planned size about 51,000 cells | 40,776 logic cells synthesized (`size`: at most 76,500); 51,462 placed cells after the ECO | r08 |
-| outline 1.5:1 at 48% starting utilization | 219.51 x 146.34 um die, 47.8% at sizing, 50.2% at the floorplan, 54.6% routed | r08 |
-| SLVT at most 32% of cells | 3.3% (1,715 of 51,462), `scripts/vt_mix.tcl` | r08 build |
-| register file read in one cycle, no exception | worst port slack +258.5 ps (lane 6), `scripts/rf_port_check.sh` | r08 build |
-| 24 scan chains of at most 450 flops | 22 of 438, one of 424, the `cfg_clk` chain of 65; the shift simulation passes on the final database | r08 build |
-| no unknown control output after reset | Icarus four-state check passes | r08 build |
-| floorplan rules on the final database | 17 of 17 pass (`scripts/check_floorplan.tcl`) | r08 build |
-| hand-off views agree with the plan, the GDS and flat timing | `scripts/check_views.sh` passes; the committed LEF and Liberty equal the built ones (`rebuilt`) | r08 build |
+| core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +27.8 ps in func mode, +814.8 ps in shift mode | r08, 315fc5c |
+| hold at FF, 8 ps uncertainty | -0.26 ps on one scan input of 21,203 endpoints, in both modes (missed, listed); +10.0 ps at TT, +12.1 ps at SS | r08, 315fc5c |
+| slew 200 ps, capacitance, fanout, port buffers | no pin over at any corner, every port buffered (27 slew pins and 15 bare ports in r07) | r08, 315fc5c |
+| clock slew 60 ps | 7 clock pins of one gated leaf at 68.3 ps at TT (missed, listed); SS and FF pass | r08, 315fc5c |
+| clock insertion below 300 ps, skew below 30 ps at SS | 287.1 to 351.7 ps at the flops (mean 317.3 ps), spread 64.6 ps, SRAM clock pins 214 to 253 ps, `scripts/clock_report.tcl` (missed, listed) | r08 build, 315fc5c |
+| port registers near the mean clock arrival | within 22.1 ps of the mean at SS (`clocks` port skew passes) | r08, 315fc5c |
+| static IR drop within 3% per rail | 1.80% (12.6 mV), fed at the M9 pin straps | r08, 315fc5c |
+| power of the sustained workload | 65.5 mW, of which 43.5 mW the SRAMs at the specification's figures | r08, 315fc5c |
+| DRC, LVS, routing | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass, 0 router violations | r08, 315fc5c |
+| bench matches the bit-exact model | 16 of 16 items, all 12 runs, on RTL and on the synthesized and final netlists | r08, 315fc5c |
+| sustained rate, 192 cycles per tile or fewer | 174 cycles per tile | r08, 315fc5c |
+| coverage 90% of lines and branches | 100% of lines, 98.9% of branches | r08, 315fc5c |
+| mutants: 85% of 30, 70% of 20 in control | 83% (25 of 30, open, listed), 90% (18 of 20) | r08, 315fc5c |
+| equivalence and structure | final netlist equals the synthesized one and the RTL; crossings pass | r08, 315fc5c |
+| planned size about 51,000 cells | 40,776 logic cells synthesized (`size`: at most 76,500); 51,462 placed cells after the ECO | r08, 315fc5c |
+| outline 1.5:1 at 48% starting utilization | 219.51 x 146.34 um die, 47.8% at sizing, 50.2% at the floorplan, 54.6% routed | r08, 315fc5c |
+| SLVT at most 32% of cells | 3.3% (1,715 of 51,462), `scripts/vt_mix.tcl` | r08 build, 315fc5c |
+| register file read in one cycle, no exception | worst port slack +258.5 ps (lane 6), `scripts/rf_port_check.sh` | r08 build, 315fc5c |
+| 24 scan chains of at most 450 flops | 22 of 438, one of 424, the `cfg_clk` chain of 65; the shift simulation passes on the final database | r08 build, 315fc5c |
+| no unknown control output after reset | Icarus four-state check passes | r08 build, 315fc5c |
+| floorplan rules on the final database | 17 of 17 pass (`scripts/check_floorplan.tcl`) | r08 build, 315fc5c |
+| hand-off views agree with the plan, the GDS and flat timing | `scripts/check_views.sh` passes; the committed LEF and Liberty equal the built ones (`rebuilt`) | r08 build, 315fc5c |
 
 Run records are in `runs/` (`runs/index.rst` lists every run). Short excerpts
 of r08's sign-off reports are in `runs/r08/`: the worst setup and hold path
