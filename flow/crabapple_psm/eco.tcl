@@ -25,6 +25,9 @@ load_clocked_stage eco
 foreach scene {SS FF} {
   read_spef -corner $scene $named_spef
 }
+# The nets that the repair makes or changes get placement estimates; without a source they would
+# have no wire at all.
+est::set_parasitics_src placement
 puts [timing_line "routed"]
 
 # REPAIR
@@ -39,6 +42,16 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -start_incremental
+
+# Register clock pins over 55 ps at SS, 5 ps inside the 60 ps that sign-off allows at TT, get a
+# buffer of the tree's own kind. It is placed before the timing repair, and its nets are estimated
+# again from where it landed, so that hold is repaired against the clock as it will be.
+if {[repair_clock_sink_slew BUFx12_ASAP7_75t_SL 55] > 0} {
+  place_changed_cells [changed_instances $snapshot]
+  foreach net [changed_nets $snapshot] {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+}
 
 # scan_mode is held by case analysis in every mode of sign-off, but the flow frees it for repair.
 buffer_bare_ports BUFx4_ASAP7_75t_L [list clk cfg_clk $scan_mode_port]

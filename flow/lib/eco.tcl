@@ -199,3 +199,60 @@ proc route_open_nets {violations_file} {
     puts "eco route: [unroute_nets [signal_nets_of $blocked]] more nets unrouted on [llength $blocked] cells without pin access"
   }
 }
+
+# CLOCK SINK SLEW
+# A tree buffer can be left driving sinks far from it: in run r08 one gated leaf's buffer drove
+# seven registers over about 85 um, and its wire alone took their clock edge from 16 ps to 70 ps at
+# SS, over the 60 ps that sign-off allows on a register's clock pin at TT. For each clock net with
+# register or clock-gate pins over the limit at the worst corner, one buffer is inserted halfway from
+# the driver to the centre of those pins, and drives them alone. That halves the wire on each side,
+# which quarters its RC. Macro clock pins have the macros' own slew limit, and the tree's buffers
+# and dummy loads are not sinks. Returns the number of buffers inserted.
+proc is_clock_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && ![$master isBlock]
+                && ![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]}]
+}
+
+proc repair_clock_sink_slew {buffer limit_ps} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set over {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[is_clock_sink $iterm]} {
+        set slew [get_property [get_pins [$iterm getName]] slew_max]
+        if {$slew > $limit_ps} {
+          lappend over $iterm
+        }
+      }
+    }
+    if {$driver eq "" || $over eq {}} {
+      continue
+    }
+    set x 0
+    set y 0
+    set pins {}
+    foreach iterm $over {
+      set box [$iterm getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+      lappend pins [get_pins [$iterm getName]]
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xCenter] + $x / [llength $over]) / 2}]
+    set y [expr {([$box yCenter] + $y / [llength $over]) / 2}]
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    insert_buffer -buffer_cell $buffer -load_pins $pins -location $location \
+      -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
+    puts "clock slew: [llength $over] sinks of [$net getName] over $limit_ps ps, buffer at $location"
+    incr count
+  }
+  puts "clock slew: $count buffers inserted"
+  return $count
+}
