@@ -146,6 +146,25 @@ ideal and wires are estimated from placement.
      - 0 beyond stock (66 of 330 windows)
      - 54.6%, 8,144 um2 of cells, 51,462 cells
 
+   * - r09
+     - 5bbf8bb
+     - ECO on r08's route, final, views, whole sign-off (verdict lost with the machine)
+     - +27.9 (signoff)
+     - 0
+     - +2.6 (FF, signoff)
+     - 0
+     - 0 router violations; sign-off DRC not read
+     - 8,145 um2 of cells
+   * - r10
+     - 833c946
+     - rebuild of r09 on a new machine, global route (equal to r08's), then detailed route
+     - +5.6
+     - 0
+     - +6.9 (FF)
+     - 0
+     - n/a
+     - 54.6% (cells 8,278 um2)
+
 Records:
 
 * `r01-trial-synthesis.rst`
@@ -157,3 +176,4 @@ Records:
 * `r07-signoff.rst`
 * `r07a-eco.rst` (with r07b and r07c)
 * `r08-source-fixes.rst` (with r08a)
+* `r09-eco.rst` (with r10)

@@ -18,26 +18,30 @@ unit they belong to.
 
 **Status: not signed off.** The RTL is frozen at commit a248ca1, with the
 outline and pins. Run r08 rebuilt the whole flow from synthesis at commit
-315fc5c, with the electrical and naming faults of r07 mended at their source,
-and its `make signoff` ended with SIGNOFF FAIL: 25 checks passed; slack failed
-by 0.26 ps of hold on one endpoint, clocks by 7 clock pins over the slew limit
-at TT, and electrical only because two pending rows had nothing left under
-them (both rows are removed); mutants are open. Every project script passed
-but the clock report, which measures the plan's insertion and skew targets.
+315fc5c, and its `make signoff` ended with SIGNOFF FAIL: slack failed by
+0.26 ps of hold on one endpoint, clocks by 7 clock pins over the slew limit at
+TT, and mutants are open. Run r09 (flow 5bbf8bb, views 39f1bb8) repaired both
+in the ECO stage on r08's route, and its `make signoff RECORD=1` recorded hold
++2.6 ps at FF and setup +27.9 ps at SS (`runs/signoff.csv`, commit 833c946).
+The machine was then replaced, and r09's build folder, verdict and reports
+were lost before they were read. Run r10 rebuilds r09 from synthesis on the
+new machine; release 1.0 waits for its sign-off.
 
 ## Targets and results
 
 Figures are at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
 with 5% OCV, from `signoff` on extracted parasitics, in the whole `make
-signoff` of run r08 (commit 315fc5c), unless the row says otherwise. "r08
+signoff` of run r08 (commit 315fc5c), unless the row says otherwise. Rows
+marked r09 come from r09's recorded figures (`runs/signoff.csv`), the only part
+of its sign-off that survived. "r08
 build" marks the project's own scripts in the same `make signoff`.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +27.8 ps in func mode, +814.8 ps in shift mode | r08, 315fc5c |
-| hold at FF, 8 ps uncertainty | -0.26 ps on one scan input of 21,203 endpoints, in both modes (missed, listed); +10.0 ps at TT, +12.1 ps at SS | r08, 315fc5c |
+| core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +27.9 ps (r09); r08: +27.8 ps in func mode, +814.8 ps in shift mode | r09, 5bbf8bb; r08, 315fc5c |
+| hold at FF, 8 ps uncertainty | +2.6 ps worst over both modes (r09); r08 missed by 0.26 ps on one scan input | r09, 5bbf8bb |
 | slew 200 ps, capacitance, fanout, port buffers | no pin over at any corner, every port buffered (27 slew pins and 15 bare ports in r07) | r08, 315fc5c |
-| clock slew 60 ps | 7 clock pins of one gated leaf at 68.3 ps at TT (missed, listed); SS and FF pass | r08, 315fc5c |
+| clock slew 60 ps | r08: 7 clock pins of one gated leaf at 68.3 ps at TT (missed, listed); SS and FF pass. r09 buffered that leaf in its ECO; no sign-off figure of it survived | r08, 315fc5c |
 | clock insertion below 300 ps, skew below 30 ps at SS | 287.1 to 351.7 ps at the flops (mean 317.3 ps), spread 64.6 ps, SRAM clock pins 214 to 253 ps, `scripts/clock_report.tcl` (missed, listed) | r08 build, 315fc5c |
 | port registers near the mean clock arrival | within 22.1 ps of the mean at SS (`clocks` port skew passes) | r08, 315fc5c |
 | static IR drop within 3% per rail | 1.80% (12.6 mV), fed at the M9 pin straps | r08, 315fc5c |
@@ -93,13 +97,14 @@ Closed by run r08, each at its cause in the flow that builds the database:
 
 Open, each in `signoff/pending` with its cause:
 
-- Hold at FF misses by 0.26 ps on one scan input of 21,203 endpoints. The ECO
-  repaired hold with no margin and its DRC-mode passes then redrew wires
-  around the change. The stage now repairs with a 3 ps margin, which has not
-  been run.
-- Clock slew at TT: 7 pins of one gated leaf of the input unit reach 68.3 ps
-  against 60 ps. r07's LVT tree passed; the tree's own nets get no slew
-  margin. Not analysed further.
+- Hold at FF missed by 0.26 ps in r08, because the ECO repaired with no
+  margin. r09's ECO repaired to a 3 ps margin and recorded +2.6 ps, so the
+  row is removed from `signoff/pending`; no verdict of r09 survived to
+  confirm the rest of its sign-off.
+- Clock slew at TT: in r08, 7 pins of one gated leaf of the input unit reach
+  68.3 ps against 60 ps. r09's ECO buffers every register clock pin over
+  55 ps (two leaves), but no sign-off figure of the buffered leaf survived, so
+  the row stays open until r10's sign-off.
 - Clock insertion and skew against the plan's 300 ps and 30 ps: 287 to 352 ps
   at the flops (mean 317 ps, 344 ps in r07) and a spread of 64.6 ps. SLVT tree
   buffers were the one attempt; the latest leaves are set by a long upper tree
@@ -107,16 +112,22 @@ Open, each in `signoff/pending` with its cause:
 - Mutants 25 of 30 against a bar of 26. No test at the ports catches the five
   survivors, and the bench may not reach inside the design (reasons in
   `signoff/pending`).
-- Release 1.0 has not been made: `signoff run --release` compares with the
-  recorded figures, which this run renewed, so it needs a run of its own after
-  them.
+- Release 1.0 has not been made. r09's database was lost with its machine,
+  and its rebuild (r10) did not reach sign-off within the session. With the
+  mutants row open, the `--release` verdict cannot be a pass.
 
 Weaknesses known, not yet mended:
 
 - When the ECO reads the routed database again, the router's first pass
   reports about 3,000 M1 and M2 spacing markers far from the changes (2,987 in
-  r08's ECO, for 15 rerouted nets), which its DRC-mode passes then clear. The
-  cause is not found, and the ECO took 93 minutes for 15 nets.
+  r08's ECO, for 15 rerouted nets, and about 3,000 again in r09's), which its
+  DRC-mode passes then clear. The cause is not found, and the ECO took 93
+  minutes for 15 nets in r08 and 95 for 35 in r09.
+- Each ECO route stops once on DRT-1231 at the scan enable pin of
+  `u_search.g_lane[1].u_lane.window_q[116]`, a cell that the ECO does not
+  touch, and starts again with its nets unrouted, which costs about 10 minutes.
+- A rebuild from an empty build folder takes about five hours, so a release
+  run behind it leaves little of a working day.
 - `signoff`'s DRC samples windows of the die rather than all of it.
 - The SRAM models in `tb/models/` are three near-copies.
 
@@ -146,9 +157,14 @@ integrator's notes are in `doc/integration.rst`.
 ## Release
 
 Release 1.0 has not been made. `signoff run --release` compares a run's
-figures with `runs/signoff.csv`, which r08's `make signoff RECORD=1` renewed,
-and it refuses `--record`, so the release needs a run of its own on the
-committed record. With the listed misses open, its verdict cannot be a pass.
+figures with `runs/signoff.csv`, which r09's `make signoff RECORD=1` renewed
+(commit 833c946), and it refuses `--record`, so the release runs on its own
+from a clean checkout of the committed record, on a build rebuilt from that
+commit:
+
+    signoff run signoff/crabapple_psm.toml --release -D build=$PWD/build/crabapple_psm -j 4 --out build/release
+
+With the mutants row open, its verdict cannot be a pass.
 
 ## Documents
 
@@ -173,8 +189,9 @@ four-state reset check in Icarus in one lane, and synthesis, floorplan, power
 grid and placement in another. On the placed database it then runs
 `signoff run --early` and the floorplan check beside the early group of
 `tests/checks/run.sh`, which plants a bad input for each of the project's own
-checks and requires each check to fail on it. A run from a clean clone took 22 minutes at
-four threads, beside a `make signoff`.
+checks and requires each check to fail on it. A run of `.ci/run` from a clean
+clone of commit 39f1bb8 passed 11 of 11 steps in 20 minutes, beside the flow's
+clock tree and global route.
 
 `make signoff` rebuilds every stage whose inputs changed, up to the GDS and the
 hand-off views, and then runs the whole `signoff run` (both modes, SS, TT and
@@ -182,10 +199,10 @@ FF) beside the project's own checks: the scan shift simulation through every
 chain, the four-state reset check, the Vt mix, the floorplan rules on the
 final database, utilization, the register file's read-port slack, the
 integration checks of the views, clock insertion and skew, and both groups of
-bad-input cases. From an empty build it takes about four and a
-half hours on 15 cores: 2 h 5 min of detailed routing at 12 threads, the ECO
-stage (93 minutes in r08, for 5 hold buffers), and the sign-off run (42
-minutes) with the project's checks beside it. `make signoff RECORD=1` also renews
+bad-input cases. From an empty build it takes about five hours on 15
+cores: 37 minutes up to global route (r10), 2 h 5 min of detailed routing at
+12 threads, the ECO stage (93 and 95 minutes in r08 and r09), and the
+sign-off run (42 minutes) with the project's checks beside it. `make signoff RECORD=1` also renews
 `runs/signoff.csv`.
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `grt`,
