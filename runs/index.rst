@@ -157,12 +157,12 @@ ideal and wires are estimated from placement.
      - 8,145 um2 of cells
    * - r10
      - 833c946
-     - rebuild of r09 on a new machine, global route (equal to r08's), then detailed route
-     - +5.6
+     - rebuild of r09 on a new machine, detailed route (equal to r08's), ECO cut off by the session's end
+     - +27.2
      - 0
-     - +6.9 (FF)
+     - -5.3 (FF), repaired in the ECO
      - 0
-     - n/a
+     - 0 (router)
      - 54.6% (cells 8,278 um2)
 
 Records:

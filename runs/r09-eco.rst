@@ -83,6 +83,13 @@ on the new machine with the pinned thread counts (8, and 12 for the routes).
 Stage times on this machine: synthesis 81 s, placement 609 s, scan stitch
 85 s, clock tree 647 s, global route 704 s. After global route the flow read
 setup +5.6 ps at SS and hold +6.9 ps at FF with no overflow, the same figures
-as r08's global route, which the ECO of r09 built on. Detailed route, ECO, final,
-views and sign-off take about five hours together, more than the session had
-left, so release 1.0 waits for a session that begins with this build.
+as r08's global route, which the ECO of r09 built on. The detailed route
+(12 threads) took 6,953 s and ended with no violation, and the flow read setup
++27.2 ps at SS and hold -5.3 ps at FF (TNS -13.1 ps), again r08's figures::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    timing route: setup WNS 27.2 ps TNS 0.0 ps at SS, hold WNS -5.3 ps TNS -13.1 ps at FF
+
+The ECO stage, final, views and sign-off, about two and a half hours more, did
+not fit in the session, so the ECO was cut off and release 1.0 waits for a
+session that can start from this routed database or rebuild it.

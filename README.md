@@ -24,8 +24,11 @@ TT, and mutants are open. Run r09 (flow 5bbf8bb, views 39f1bb8) repaired both
 in the ECO stage on r08's route, and its `make signoff RECORD=1` recorded hold
 +2.6 ps at FF and setup +27.9 ps at SS (`runs/signoff.csv`, commit 833c946).
 The machine was then replaced, and r09's build folder, verdict and reports
-were lost before they were read. Run r10 rebuilds r09 from synthesis on the
-new machine; release 1.0 waits for its sign-off.
+were lost before they were read. Run r10 rebuilt the flow from synthesis on
+the new machine at commit 833c946 and reached the end of detailed route with
+r08's figures exactly (setup +27.2 ps, hold -5.3 ps before the ECO, no router
+violation); its ECO, views and sign-off did not fit in the session, so
+release 1.0 waits for them.
 
 ## Targets and results
 
