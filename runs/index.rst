@@ -152,15 +152,15 @@ ideal and wires are estimated from placement.
      - +27.9 (signoff)
      - 0
      - +2.6 (FF, signoff)
-     - 0
+     - n/a
      - 0 router violations; sign-off DRC not read
      - 8,145 um2 of cells
    * - r10
-     - 833c946
+     - 39f1bb8
      - rebuild of r09 on a new machine, detailed route (equal to r08's), ECO cut off by the session's end
      - +27.2
      - 0
-     - -5.3 (FF), repaired in the ECO
+     - -5.3 (FF), before the ECO
      - 0
      - 0 (router)
      - 54.6% (cells 8,278 um2)

@@ -1,6 +1,6 @@
-=======================================
+==================================================
 r09: clock-sink buffers and hold margin in the ECO
-=======================================
+==================================================
 
 The ECO stage again, on r08's routed database, with the two misses of r08's
 sign-off mended in the stage that makes them. Flow at commit 5bbf8bb, views
@@ -78,7 +78,7 @@ leaf, the clock report, and the excerpts of its reports.
 r10
 ===
 
-The whole flow from synthesis at the same commits, to rebuild r09's database
+The whole flow from synthesis at commit 39f1bb8 (the flow of 5bbf8bb), to rebuild r09's database
 on the new machine with the pinned thread counts (8, and 12 for the routes).
 Stage times on this machine: synthesis 81 s, placement 609 s, scan stitch
 85 s, clock tree 647 s, global route 704 s. After global route the flow read

@@ -25,7 +25,7 @@ in the ECO stage on r08's route, and its `make signoff RECORD=1` recorded hold
 +2.6 ps at FF and setup +27.9 ps at SS (`runs/signoff.csv`, commit 833c946).
 The machine was then replaced, and r09's build folder, verdict and reports
 were lost before they were read. Run r10 rebuilt the flow from synthesis on
-the new machine at commit 833c946 and reached the end of detailed route with
+the new machine at commit 39f1bb8 and reached the end of detailed route with
 r08's figures exactly (setup +27.2 ps, hold -5.3 ps before the ECO, no router
 violation); its ECO, views and sign-off did not fit in the session, so
 release 1.0 waits for them.
@@ -42,7 +42,7 @@ build" marks the project's own scripts in the same `make signoff`.
 | target (the specification's) | measured | run, commit |
 |---|---|---|
 | core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +27.9 ps (r09); r08: +27.8 ps in func mode, +814.8 ps in shift mode | r09, 5bbf8bb; r08, 315fc5c |
-| hold at FF, 8 ps uncertainty | +2.6 ps worst over both modes (r09); r08 missed by 0.26 ps on one scan input | r09, 5bbf8bb |
+| hold at FF, 8 ps uncertainty | +2.6 ps, the worst hold slack that r09's sign-off recorded; r08 missed by 0.26 ps on one scan input | r09, 5bbf8bb |
 | slew 200 ps, capacitance, fanout, port buffers | no pin over at any corner, every port buffered (27 slew pins and 15 bare ports in r07) | r08, 315fc5c |
 | clock slew 60 ps | r08: 7 clock pins of one gated leaf at 68.3 ps at TT (missed, listed); SS and FF pass. r09 buffered that leaf in its ECO; no sign-off figure of it survived | r08, 315fc5c |
 | clock insertion below 300 ps, skew below 30 ps at SS | 287.1 to 351.7 ps at the flops (mean 317.3 ps), spread 64.6 ps, SRAM clock pins 214 to 253 ps, `scripts/clock_report.tcl` (missed, listed) | r08 build, 315fc5c |
@@ -205,8 +205,8 @@ integration checks of the views, clock insertion and skew, and both groups of
 bad-input cases. From an empty build it takes about five hours on 15
 cores: 37 minutes up to global route (r10), 2 h 5 min of detailed routing at
 12 threads, the ECO stage (93 and 95 minutes in r08 and r09), and the
-sign-off run (42 minutes) with the project's checks beside it. `make signoff RECORD=1` also renews
-`runs/signoff.csv`.
+sign-off run (42 minutes) with the project's checks beside it.
+`make signoff RECORD=1` also renews `runs/signoff.csv`.
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `grt`,
 `route`, `eco`, `final` and `views`, one database per stage under
