@@ -164,6 +164,15 @@ ideal and wires are estimated from placement.
      - 0
      - 0 (router)
      - 54.6% (cells 8,278 um2)
+   * - r11
+     - 4d9823d, sign-off 0cba81c
+     - rebuild from synthesis, ECO, final, views, whole sign-off (OPEN; release run FAIL on mutants)
+     - +27.9 (signoff)
+     - 0
+     - +2.6 (FF, signoff)
+     - 0
+     - 0 beyond stock rules (66 of 330 windows), 0 router
+     - 54.6% (cells 8,279 um2)
 
 Records:
 
@@ -177,3 +186,4 @@ Records:
 * `r07a-eco.rst` (with r07b and r07c)
 * `r08-source-fixes.rst` (with r08a)
 * `r09-eco.rst` (with r10)
+* `r11-signoff.rst`

@@ -93,3 +93,5 @@ as r08's global route, which the ECO of r09 built on. The detailed route
 The ECO stage, final, views and sign-off, about two and a half hours more, did
 not fit in the session, so the ECO was cut off and release 1.0 waits for a
 session that can start from this routed database or rebuild it.
+
+r11 (``r11-signoff.rst``) is that rebuild.
