@@ -173,6 +173,15 @@ ideal and wires are estimated from placement.
      - 0
      - 0 beyond stock rules (66 of 330 windows), 0 router
      - 54.6% (cells 8,279 um2)
+   * - r12
+     - 0cba81c with ``r12/clock-tree.patch``
+     - clock tree trials; the last one to detailed route (skew 42.8 ps routed)
+     - +38.2
+     - 0
+     - +0.7 (FF), before an ECO
+     - 0
+     - 0 (router)
+     - 54.3% (cells 8,208 um2)
 
 Records:
 
@@ -187,3 +196,4 @@ Records:
 * `r08-source-fixes.rst` (with r08a)
 * `r09-eco.rst` (with r10)
 * `r11-signoff.rst`
+* `r12-clock-tree.rst`
