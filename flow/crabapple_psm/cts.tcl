@@ -26,10 +26,13 @@ set detached [detach_macro_clocks $macro_clock_pin]
 # because the latest leaves of run r07 sat behind nine stages (trunk, four levels to the clock
 # gates, the gate, three below it) and every register was balanced to them. Clusters stay at 30
 # sinks: with 50, the builder filled leaves to the fanout limit of 32 and then added a dummy load.
+# The builder counts the clock gates as macros. Its default groups four gates within 168 um under
+# one buffer, and the 12 such buffers of each half took the gates to 200 ps. Groups of eight within
+# 60 um halve the wire below each buffer.
 log_step "clock tree"
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-  -repair_clock_nets
+  -macro_clustering_size 8 -macro_clustering_max_diameter 60 -repair_clock_nets
 buffer_clock_trunk clk BUFx16f_ASAP7_75t_SL 3.0
 
 # MACRO CLOCKS AND BALANCING
@@ -38,12 +41,13 @@ log_step "macro clocks"
 read_constraints_after_tree
 remove_tree_delays
 collapse_small_gated_trees 4
+drive_gated_trees ICGx4_ASAP7_75t_L 4
 # The buffer drives up to 120 um of wire to the macro pin, which took a BUFx4 to 289 ps of slew.
 hang_macro_clocks $detached $macro_clock_pin BUFx12_ASAP7_75t_L
 
 log_step "leaf balancing"
 foreach clock {clk cfg_clk} {
-  balance_clock_leaves $clock SS BUFx4_ASAP7_75t_L 26.0 3
+  balance_clock_leaves $clock SS 3.0 6
 }
 detailed_placement
 

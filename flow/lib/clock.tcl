@@ -243,6 +243,42 @@ proc collapse_small_gated_trees {max_sinks} {
   puts "small gated trees: [llength $removed] buffers removed below gates of at most $max_sinks sinks"
 }
 
+# GATE DRIVE
+# Below a gate with a small tree, the builder puts one buffer that drives only a few others. The
+# gate is sized up to drive those itself, which takes one stage off the latest registers.
+proc drive_gated_trees {gate_cell max_fanout} {
+  set removed {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $instance]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$instance findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match clkbuf_* [[lindex $loads 0] getName]]} {
+      continue
+    }
+    set buffer [lindex $loads 0]
+    set fanout 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr fanout
+      }
+    }
+    if {$fanout <= $max_fanout} {
+      lappend removed [$buffer getName]
+      $instance swapMaster [[ord::get_db] findMaster $gate_cell]
+    }
+  }
+  if {$removed ne {}} {
+    remove_buffers {*}$removed
+  }
+  puts "gate drive: [llength $removed] gates sized to $gate_cell in place of the buffer below them"
+}
+
 # LEAF BALANCING
 # The register latencies of one clock, grouped by the cell that drives their clock pins.
 proc clock_leaves {clock scene} {
@@ -285,40 +321,144 @@ proc remove_tree_delays {} {
   puts "clock balance: [llength $names] delay buffers of the tree builder removed"
 }
 
-proc balance_clock_leaves {clock scene buffer step rounds} {
+# A whole BUFx4 shifts a leaf by 24 to 32 ps, so rounding to whole buffers left the leaf midpoints
+# 40 ps apart. Each early leaf instead gets a chain of BUFx4 and, next to its driver, one trim
+# buffer whose size sets the last few picoseconds. The delays below were measured ahead of a
+# BUFx24 leaf driver at SS. Every round measures the leaves again and rebuilds the chain of each
+# leaf that is off by more than the tolerance, so that siblings which sped up are caught too.
+set chain_buffer BUFx4_ASAP7_75t_L
+set chain_step 24.0
+set chain_first 28.0
+set trim_buffers {
+  BUFx6f_ASAP7_75t_L 16.8
+  BUFx4f_ASAP7_75t_L 19.0
+  BUFx3_ASAP7_75t_L 20.7
+  BUFx5_ASAP7_75t_L 24.0
+  BUFx2_ASAP7_75t_L 24.5
+}
+
+# The chain, as cells from the driver's side, that comes nearest to a wanted delay
+proc delay_chain {wanted} {
+  set best {}
+  set best_error [expr {abs($wanted)}]
+  for {set count 0} {$count <= 12} {incr count} {
+    if {$count > 0} {
+      set delay [expr {$::chain_first + ($count - 1) * $::chain_step}]
+      if {abs($wanted - $delay) < $best_error - 0.5} {
+        set best [lrepeat $count $::chain_buffer]
+        set best_error [expr {abs($wanted - $delay)}]
+      }
+    }
+    foreach {cell trim} $::trim_buffers {
+      set delay [expr {$trim + $count * $::chain_step}]
+      if {abs($wanted - $delay) < $best_error - 0.5} {
+        set best [concat [lrepeat $count $::chain_buffer] $cell]
+        set best_error [expr {abs($wanted - $delay)}]
+      }
+    }
+  }
+  return $best
+}
+
+# The expected delay of a chain, as cells from the driver's side
+proc chain_delay {cells} {
+  if {$cells eq {}} {
+    return 0.0
+  }
+  set last [lindex $cells end]
+  set count [expr {[llength $cells] - 1}]
+  if {$last eq $::chain_buffer} {
+    return [expr {$::chain_first + $count * $::chain_step}]
+  }
+  return [expr {[dict get $::trim_buffers $last] + $count * $::chain_step}]
+}
+
+# The balancing buffers ahead of a leaf driver, nearest first
+proc leaf_chain {clock instance} {
+  set names {}
+  set net [[$instance findITerm [input_pin_of $instance]] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {[lindex $driver 0] ne "pin"} {
+      break
+    }
+    set buffer [[lindex $driver 1] getInst]
+    if {![string match ${clock}_delay_buffer_* [$buffer getName]]} {
+      break
+    }
+    lappend names [$buffer getName]
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $names
+}
+
+proc balance_clock_leaves {clock scene tolerance rounds} {
   set block [ord::get_db_block]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
-    set means [dict map {leaf values} [clock_leaves $clock $scene] {mean $values}]
-    if {$round == 0} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
+    set middles [dict map {leaf values} [clock_leaves $clock $scene] \
+      {expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}}]
+
+    # target: the latest leaf without a chain
+    set free {}
+    dict for {leaf middle} $middles {
+      if {[leaf_chain $clock [$block findInst $leaf]] eq {}} {
+        lappend free $middle
+      }
     }
+    set target [tcl::mathfunc::max {*}$free]
+
+    set rebuilt 0
+    set removed 0
     set inserted 0
-    dict for {leaf latency} $means {
-      set count [expr {int(floor(($target - $latency) / $step + 0.5))}]
-      if {$count < 1} {
+    set worst 0.0
+    dict for {leaf middle} $middles {
+      set error [expr {$target - $middle}]
+      set worst [expr {max($worst, abs($error))}]
+      if {abs($error) <= $tolerance} {
         continue
       }
       set instance [$block findInst $leaf]
+      set chain [leaf_chain $clock $instance]
+      if {$chain eq {} && $error < 0} {
+        continue
+      }
+      set masters [lreverse [lmap name $chain {[[$block findInst $name] getMaster] getName}]]
+      set cells [delay_chain [expr {[chain_delay $masters] + $error}]]
+      if {$masters eq $cells} {
+        continue
+      }
+      if {$chain ne {}} {
+        remove_buffers {*}$chain
+        incr removed [llength $chain]
+      }
       set load [get_pins $leaf/[input_pin_of $instance]]
       lassign [instance_centre $instance] x y
       set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $buffer -load_pins $load -location $location \
+      foreach cell $cells {
+        insert_buffer -buffer_cell $cell -load_pins $load -location $location \
           -buffer_name ${clock}_delay_buffer_$added -net_name ${clock}_delay_$added
         incr added
         incr inserted
       }
+      incr rebuilt
     }
-    puts [format "clock balance %s round %d: %d leaves from %.1f to %.1f ps against %.1f, %d delay buffers added" \
-      $clock $round [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] \
-      [tcl::mathfunc::max {*}[dict values $means]] $target $inserted]
-    if {$inserted == 0} {
+    puts [format "clock balance %s round %d: %d leaves from %.1f to %.1f ps against %.1f, worst error %.1f, %d chains rebuilt (%d buffers removed, %d added)" \
+      $clock $round [dict size $middles] [tcl::mathfunc::min {*}[dict values $middles]] \
+      [tcl::mathfunc::max {*}[dict values $middles]] $target $worst $rebuilt $removed $inserted]
+    if {$rebuilt == 0} {
       break
     }
   }
-  return $added
+  set count 0
+  foreach instance [$block getInsts] {
+    if {[string match ${clock}_delay_buffer_* [$instance getName]]} {
+      incr count
+    }
+  }
+  puts "clock balance $clock: $count delay buffers"
+  return $count
 }
 
 # CLOCK FIGURES
