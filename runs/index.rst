@@ -174,14 +174,14 @@ ideal and wires are estimated from placement.
      - 0 beyond stock rules (66 of 330 windows), 0 router
      - 54.6% (cells 8,279 um2)
    * - r12
-     - 0cba81c with ``r12/clock-tree.patch``
-     - clock tree trials; the last one to detailed route (skew 42.8 ps routed)
-     - +38.2
+     - 58f0909, scan check f27ae86
+     - clock tree trials, the last through ECO, views and whole sign-off (OPEN; release run FAIL on mutants)
+     - +38.1 (signoff)
      - 0
-     - +0.7 (FF), before an ECO
+     - +3.7 (FF, signoff)
      - 0
-     - 0 (router)
-     - 54.3% (cells 8,208 um2)
+     - 0 beyond stock rules (66 of 330 windows), 0 router
+     - 54.3% (cells 8,209 um2)
 
 Records:
 

@@ -1,14 +1,16 @@
-==========================================
-r12: clock tree trials at the clock stage
-==========================================
+=======================================
+r12: a shorter and better balanced tree
+=======================================
 
 Trials of the clock tree stage on r11's stitched database (commit 0cba81c),
 run in a copy of the checkout at 3 threads, against the plan's targets of
-300 ps insertion and 30 ps skew at SS. None of the changes is in the flow; the
-release stays on r11. The figures at the clock stage are on placement
+300 ps insertion and 30 ps skew at SS. The last one was taken through the
+route, the ECO and sign-off, and its change went into the flow at commit
+58f0909. Release 1.0 is this run. The figures at the clock stage are on placement
 parasitics, so they are lower than the routed ones (r11: 44.8 ps of skew at
 this stage, 64.6 ps routed). The change of the last trial is
-``r12/clock-tree.patch``, which applies to the flow of 0cba81c.
+``r12/clock-tree.patch``, which applies to the flow of 0cba81c and is the
+change of commit 58f0909.
 
 Cause
 =====
@@ -125,5 +127,70 @@ The tree is 44 ps shorter at its latest register and 22 ps tighter, but still
 misses both targets after routing, by 6.6 ps of insertion and 12.8 ps of
 skew. Routing added 13.4 ps to the spread, against 19.9 ps in r11.
 
-Not run: the ECO, final, views and sign-off of any trial, and attempt 1 with
-the drift fixed.
+ECO and sign-off
+================
+
+The ECO buffered three clock leaves over 55 ps (one more than r11's, a single
+register of ``u_search.u_ctrl.reference_row_clk``), added 4 hold buffers where
+r11 needed 13, and rerouted 14 nets. Its first pass ended with 2,131 markers
+and its DRC-mode passes with none, and it did not meet DRT-1231 this time::
+
+    timing eco: setup WNS 38.1 ps TNS 0.0 ps at SS, hold WNS 3.7 ps TNS 0.0 ps at FF
+
+``make signoff RECORD=1`` at commit 58f0909 ended with SIGNOFF OPEN (27
+passed, open: mutants). Of the project's checks, the scan shift check failed
+to compile, because its testbench models had no ICGx4 clock gate, and the
+bad-input group on the final database failed with it on its clean case. With
+the model added (commit f27ae86) both passed. The clock report still misses::
+
+    clk      flops             10060    263.8    288.6    312.5     48.7
+    CLOCK REPORT MISS: 2 targets missed at SS
+
+The latest register moved from 306.6 ps before the ECO to 312.5 ps. The
+ECO's three clock buffers are its only change to the tree, but which of them
+moved it was not traced. ``signoff run --release`` from a clean
+clone of f27ae86, on this build, ended with SIGNOFF FAIL on mutants alone.
+Excerpts of the reports are in ``r12/``.
+
+.. list-table:: Sign-off, r11 against r12
+   :header-rows: 1
+
+   * - figure
+     - r11
+     - r12
+   * - ``clk`` at the flops, SS, min to max (mean)
+     - 287.1 to 351.7 ps (317.3)
+     - 263.8 to 312.5 ps (288.6)
+   * - spread at the flops, SS
+     - 64.6 ps
+     - 48.7 ps
+   * - setup at SS
+     - +27.9 ps
+     - +38.1 ps
+   * - hold at FF
+     - +2.6 ps
+     - +3.7 ps
+   * - worst register clock slew at TT
+     - 50.4 ps
+     - 50.6 ps
+   * - placed cells, cell area
+     - 51,472, 8,144.6 um2
+     - 50,516, 8,074.7 um2
+   * - power, sustained workload
+     - 65.47 mW (clock network 10.14 mW)
+     - 64.94 mW (clock network 9.70 mW)
+   * - static IR drop, VDD and VSS
+     - 1.59%, 1.80%
+     - 2.01%, 1.80%
+   * - port registers from the mean clock arrival, SS
+     - 22.1 ps
+     - 21.2 ps
+
+The drop on VDD rose to 2.01%, worst at a dummy load of the clock tree
+(``clkload4``, at 162.5, 67.2 um). The cause was not traced. It is within the
+3% limit but leaves less of the 3% to the chip's grid.
+
+Not checked: the clock tree and global route stages of r12 ran at 3 threads,
+not at the pinned 8. At 3 threads the clock stage of r11 gave a report equal to the one
+at 8, but no rebuild of r12 at the pinned counts has been run. Attempt 1 with
+the drift fixed was not run.
