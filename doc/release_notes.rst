@@ -5,27 +5,29 @@ Crabapple-PSM release notes
 Release 1.0
 ===========
 
-Release 1.0 of ``crabapple_psm`` is the database of run r11, built from
-synthesis with the flow files of commit 5bbf8bb and signed off at commit
-0cba81c. **It is not signed off.** It goes to chip integration from the best
+Release 1.0 of ``crabapple_psm`` is the database of run r12 at commit f27ae86.
+Run r12 took r11's placed and stitched database (r11 rebuilt the flow from
+synthesis) through the clock tree of commit 58f0909, the route, the ECO and
+sign-off. **It is not signed off.** It goes to chip integration from the best
 routed database that the closure work reached, with the open items below.
 
 The views are those of section Hand-off views of the integration notes. The
 LEF and the SS and FF Liberty are committed under ``views/`` and equal the
-ones that r11 built. The GDS, netlist, SPEF and SDC are not committed, and
-``make views`` at commit 0cba81c writes them again, in about 100 minutes from
-an empty build on a 15-core machine (r11).
+ones that r12 built. The GDS, netlist, SPEF and SDC are not committed, and
+``make views`` at commit f27ae86 writes them again, in about 100 minutes from
+an empty build on a 15-core machine (r11's time).
 
 ``signoff run signoff/crabapple_psm.toml --release`` from a clean checkout of
-0cba81c, on r11's build, printed::
+f27ae86, on r12's build, printed::
 
     SIGNOFF FAIL crabapple_psm (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, levels, faults
 
-The lock comparison had nothing to compare in the clean checkout; the
-``make signoff`` of the same commit in the working checkout passed it and
-ended with::
+Both that run and the one below were made in checkouts with no lock beside
+them, so the lock was not compared there. ``signoff run --only lock`` in the
+working checkout at f27ae86 passed it. ``make signoff RECORD=1`` of r12 at
+commit 58f0909 ended with::
 
-    SIGNOFF OPEN crabapple_psm (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, levels, faults
+    SIGNOFF OPEN crabapple_psm (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, levels, faults, record
 
 Open items
 ----------
@@ -41,12 +43,12 @@ Open items
      - 25 of 30 (83%)
      - 85% (26 of 30)
    * - ``clk`` insertion at the flops, SS
-     - 351.7 ps at most, mean 317.3 ps
+     - 312.5 ps at most, mean 288.6 ps
      - below 300 ps (the plan's)
    * - ``clk`` skew at the flops, SS
-     - 64.6 ps
+     - 48.7 ps
      - below 30 ps (the plan's)
 
-Every other check of ``signoff`` and of the project passes on r11 (the README's
+Every other check of ``signoff`` and of the project passes on r12 (the README's
 targets table). The figures that rest on the SRAMs' typical-only model are
 estimates (integration notes, section Estimates).

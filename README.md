@@ -10,63 +10,65 @@ all four shots into full R, G and B. It is one flat ASAP7 hard macro,
 
 ![Layout](doc/images/crabapple_psm_routed.png)
 
-Final layout of run r11 (commit 0cba81c), drawn from its final DEF by
+Final layout of run r12 (commit f27ae86), drawn from its final DEF by
 `scripts/routed_picture.py`: the seven SRAMs (luma buffers north-west, shot
 buffers east, the vector queue south), the monitor keep-out in the south-east
 corner, the pin edges of each interface, and the standard cells shaded by the
 unit they belong to.
 
-**Status: not signed off.** Release 1.0 is made from run r11, which rebuilt
-the whole flow from synthesis (flow files of commit 5bbf8bb, checked out at
-4d9823d) and was signed off at commit 0cba81c. `make signoff` ended with
-SIGNOFF OPEN: every check of `signoff` passes but mutants, where the
-testbench catches 25 of 30 against a bar of 26. The release run
-(`signoff run --release`) ended with SIGNOFF FAIL on the same item. Of the
-project's own checks, all pass but the clock report, which misses the plan's
-insertion and skew targets. The RTL is frozen at commit a248ca1, with the
-outline and pins.
+**Status: not signed off.** Release 1.0 is made from run r12 at commit
+f27ae86. Run r11 rebuilt the whole flow from synthesis on a new machine and
+repeated r09's database exactly; r12 took r11's stitched database through a
+new clock tree (commit 58f0909), the route, the ECO and sign-off.
+`make signoff` ended with SIGNOFF OPEN: every check of `signoff` passes but
+mutants, where the testbench catches 25 of 30 against a bar of 26. The
+release run (`signoff run --release`) ended with SIGNOFF FAIL on the same
+item. Of the project's own checks, all pass but the clock report, which
+misses the plan's insertion and skew targets. The RTL is frozen at commit
+a248ca1, with the outline and pins.
 
 ## Targets and results
 
 Figures are at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
 with 5% OCV, from `signoff` on extracted parasitics, in the `make signoff` of
-run r11 at commit 0cba81c. "r11 build" marks the project's own scripts in the
-same `make signoff`.
+run r12 at commit 58f0909. "r12 build" marks the project's own scripts in the
+same `make signoff`, except the scan shift check, which ran at f27ae86 once
+its testbench had a model of the ICGx4 gate.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +27.9 ps in func mode, +814.8 ps in shift mode | r11, 0cba81c |
-| hold at FF, 8 ps uncertainty | +2.6 ps (a scan input of lane 0) | r11, 0cba81c |
-| slew 200 ps, capacitance, fanout, port buffers | no pin over at any corner, every port buffered | r11, 0cba81c |
-| clock slew 60 ps | 50.4 ps at TT, the worst register clock pin (68.3 ps in r08) | r11, 0cba81c |
-| clock insertion below 300 ps, skew below 30 ps at SS | 287.1 to 351.7 ps at the flops (mean 317.3 ps), spread 64.6 ps, SRAM clock pins 214 to 253 ps, `scripts/clock_report.tcl` (missed, listed) | r11 build, 0cba81c |
-| port registers near the mean clock arrival | within 22.1 ps of the mean at SS (`clocks` port skew passes) | r11, 0cba81c |
-| static IR drop within 3% per rail | 1.80% (12.6 mV, VSS), 1.59% (VDD), fed at the M9 pin straps | r11, 0cba81c |
-| power of the sustained workload | 65.5 mW, of which 43.5 mW the SRAMs at the specification's figures | r11, 0cba81c |
-| DRC, LVS, routing | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass, 0 router violations | r11, 0cba81c |
-| bench matches the bit-exact model | 16 of 16 items, all 12 runs, on RTL and on the synthesized and final netlists | r11, 0cba81c |
-| sustained rate, 192 cycles per tile or fewer | 174 cycles per tile | r11, 0cba81c |
-| coverage 90% of lines and branches | 100% of lines, 98.9% of branches | r11, 0cba81c |
-| mutants: 85% of 30, 70% of 20 in control | 83% (25 of 30, open, listed), 90% (18 of 20) | r11, 0cba81c |
-| equivalence and structure | final netlist equals the synthesized one and the RTL; crossings pass | r11, 0cba81c |
-| planned size about 51,000 cells | 40,776 logic cells synthesized (`size`: at most 76,500); 51,472 placed cells after the ECO | r11, 0cba81c |
-| outline 1.5:1 at 48% starting utilization | 219.51 x 146.34 um die, 47.8% at sizing, 54.6% routed | r11, 0cba81c |
-| SLVT at most 32% of cells | 3.3% (1,717 of 51,472), `scripts/vt_mix.tcl` | r11 build, 0cba81c |
-| register file read in one cycle, no exception | worst port slack +258.5 ps (lane 6), `scripts/rf_port_check.sh` | r11 build, 0cba81c |
-| 24 scan chains of at most 450 flops | 22 of 438, one of 424, the `cfg_clk` chain of 65; the shift simulation passes on the final database | r11 build, 0cba81c |
-| no unknown control output after reset | Icarus four-state check passes | r11 build, 0cba81c |
-| floorplan rules on the final database | 17 of 17 pass (`scripts/check_floorplan.tcl`) | r11 build, 0cba81c |
-| hand-off views agree with the plan, the GDS and flat timing | `scripts/check_views.sh` passes; the committed LEF and Liberty equal the built ones (`rebuilt`) | r11 build, 0cba81c |
+| core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +38.1 ps in func mode, +817.9 ps in shift mode | r12, 58f0909 |
+| hold at FF, 8 ps uncertainty | +3.7 ps (a scan input of lane 6) | r12, 58f0909 |
+| slew 200 ps, capacitance, fanout, port buffers | no pin over at any corner, every port buffered | r12, 58f0909 |
+| clock slew 60 ps | 50.6 ps at TT, the worst register clock pin (68.3 ps in r08) | r12, 58f0909 |
+| clock insertion below 300 ps, skew below 30 ps at SS | 263.8 to 312.5 ps at the flops (mean 288.6 ps), spread 48.7 ps, SRAM clock pins 203 to 247 ps, `scripts/clock_report.tcl` (missed, listed; r11: 287.1 to 351.7 ps, 64.6 ps) | r12 build, 58f0909 |
+| port registers near the mean clock arrival | within 21.2 ps of the mean at SS (`clocks` port skew passes) | r12, 58f0909 |
+| static IR drop within 3% per rail | 2.01% (14.1 mV, VDD), 1.80% (VSS), fed at the M9 pin straps | r12, 58f0909 |
+| power of the sustained workload | 64.9 mW, of which 43.5 mW the SRAMs at the specification's figures | r12, 58f0909 |
+| DRC, LVS, routing | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass, 0 router violations | r12, 58f0909 |
+| bench matches the bit-exact model | 16 of 16 items, all 12 runs, on RTL and on the synthesized and final netlists | r12, 58f0909 |
+| sustained rate, 192 cycles per tile or fewer | 174 cycles per tile | r12, 58f0909 |
+| coverage 90% of lines and branches | 100% of lines, 98.9% of branches | r12, 58f0909 |
+| mutants: 85% of 30, 70% of 20 in control | 83% (25 of 30, open, listed), 90% (18 of 20) | r12, 58f0909 |
+| equivalence and structure | final netlist equals the synthesized one and the RTL; crossings pass | r12, 58f0909 |
+| planned size about 51,000 cells | 40,776 logic cells synthesized (`size`: at most 76,500); 50,516 placed cells after the ECO | r12, 58f0909 |
+| outline 1.5:1 at 48% starting utilization | 219.51 x 146.34 um die, 47.8% at sizing, 54.3% routed | r12, 58f0909 |
+| SLVT at most 32% of cells | 3.3% (1,668 of 50,516), `scripts/vt_mix.tcl` | r12 build, 58f0909 |
+| register file read in one cycle, no exception | worst port slack +250.0 ps (lane 6), `scripts/rf_port_check.sh` | r12 build, 58f0909 |
+| 24 scan chains of at most 450 flops | 22 of 438, one of 424, the `cfg_clk` chain of 65; the shift simulation passes on the final database | r12 build, f27ae86 |
+| no unknown control output after reset | Icarus four-state check passes | r12 build, 58f0909 |
+| floorplan rules on the final database | 17 of 17 pass (`scripts/check_floorplan.tcl`) | r12 build, 58f0909 |
+| hand-off views agree with the plan, the GDS and flat timing | `scripts/check_views.sh` passes; the committed LEF and Liberty equal the built ones (`rebuilt`) | r12 build, 58f0909 |
 
 Run records are in `runs/` (`runs/index.rst` lists every run). Short excerpts
-of r11's sign-off reports are in `runs/r11/`: the worst setup and hold path
-of each mode and corner, the slew, capacitance and fanout reports, the IR
-figures and the check summary, written by `scripts/signoff_excerpts.py`. The
-open items are in `signoff/pending`.
+of r12's sign-off reports are in `runs/r12/`, and of r11's in `runs/r11/`:
+the worst setup and hold path of each mode and corner, the slew, capacitance
+and fanout reports, the IR figures and the check summary, written by
+`scripts/signoff_excerpts.py`. The open items are in `signoff/pending`.
 
 ## Closed and open
 
-Closed by runs r08 to r11, each at its cause in the flow that builds the
+Closed by runs r08 to r12, each at its cause in the flow that builds the
 database:
 
 - Port buffers. Every signal port gets a buffer at the floorplan, where its
@@ -78,10 +80,10 @@ database:
   r07's routed slews (15% after the tree, 20% after global route). Sign-off
   finds no slew, capacitance or fanout miss at any corner (27 slew pins in r07).
 - Hold. The ECO repairs hold to a 3 ps margin on the flow's extraction, which
-  sign-off reads as +2.6 ps at FF (r08 missed by 0.26 ps with no margin).
+  sign-off reads as +3.7 ps at FF (r08 missed by 0.26 ps with no margin).
 - Clock slew. The ECO puts one buffer halfway to any register clock pins over
   55 ps at SS. The leaf that reached 68.3 ps at TT in r08 is now under
-  50.4 ps, the worst clock pin of the block.
+  50.6 ps, the worst clock pin of the block.
 - The three faults that r07's final stage patched: the grid's M6 landings
   (seven cut rows, 0.534 um), buffers named after their nets, and a net keeping
   a scan output's name. The final stage now changes nothing but fill.
@@ -92,37 +94,44 @@ database:
   buffer chains of any length, and its routed-wire rules are seen to fail on a
   bad routed input.
 - The hand-off views are built by `make views`, committed under `views/`, and
-  checked for integration (`make views-check`, all checks pass on r11). A
-  rebuild on a new machine (r11) gave the committed views byte for byte.
+  checked for integration (`make views-check`, all checks pass on r12). A
+  rebuild on a new machine (r11) gave r09's committed views byte for byte.
 
 Open, each in `signoff/pending` with its cause:
 
 - Mutants 25 of 30 against a bar of 26. No test at the ports catches the five
   survivors, and the bench may not reach inside the design (reasons in
   `signoff/pending`). This item alone keeps `signoff` from a pass.
-- Clock insertion and skew against the plan's 300 ps and 30 ps: 287 to 352 ps
-  at the flops (mean 317 ps) and a spread of 64.6 ps. SLVT tree buffers were
-  the first attempt (r08). Trials at the clock stage (r12) found the latest
-  leaves behind a level that drives 12 gate-group buffers over 198 um, and
-  balancing buffers that overshoot by up to 17 ps and are never taken back.
-  Groups of eight gates within 60 um, gates sized to drive their leaves, and
-  balancing that trims each leaf to within 3 ps gave 263.8 to 306.6 ps and a
-  spread of 42.8 ps after detailed routing (r11's route: 286.2 to 350.9 ps,
-  64.7 ps), still short of both targets. That change is not in the flow of
-  release 1.0.
+- Clock insertion and skew against the plan's 300 ps and 30 ps: 263.8 to
+  312.5 ps at the flops (mean 288.6 ps) and a spread of 48.7 ps in r12. SLVT
+  tree buffers were the first attempt (r08). The clock stage of r12 found the
+  latest leaves behind a level that drives 12 gate-group buffers over 198 um,
+  and balancing buffers that overshoot by up to 17 ps and are never taken
+  back. Groups of eight gates within 60 um, gates sized to drive their leaves,
+  and balancing that trims each leaf to within 3 ps took the latest register
+  from 351.7 to 312.5 ps and the spread from 64.6 to 48.7 ps. What is left is
+  the shared path from the west clock pin to the gates, and the 13 to 20 ps
+  that routing adds to the spread that balancing sees at placement.
 
 Weaknesses known, not yet mended:
 
 - When the ECO reads the routed database again, the router's first pass
-  reports about 3,000 M1 and M2 spacing markers far from the changes (2,987 in
-  r08, 3,003 in r11, for 15 to 35 rerouted nets), which its DRC-mode passes
-  then clear. The cause is not found. The router's `check_drc` on the routed
+  reports 2,000 to 3,000 M1 and M2 spacing markers far from the changes
+  (2,987 in r08, 3,003 in r11, 2,131 in r12, for 14 to 35 rerouted nets),
+  which its DRC-mode passes then clear. The cause is not found. The router's `check_drc` on the routed
   database, started once to tell whether the markers are already in it, took
   32 GB beside the ECO's 24 GB route, so the kernel stopped the ECO and the
   check was stopped unfinished (record of r11).
-- Each ECO route stops once on DRT-1231 at the scan enable pin of
-  `u_search.g_lane[1].u_lane.window_q[116]`, a cell that the ECO does not
-  touch, and starts again with its nets unrouted.
+- The ECO routes of r08 to r11 stopped once on DRT-1231 at the scan enable
+  pin of `u_search.g_lane[1].u_lane.window_q[116]`, a cell that the ECO does
+  not touch, and started again with its nets unrouted. The ECO of r12 did not
+  meet it, and the cause is not known.
+- The clock tree and global route stages of r12 ran at 3 threads rather than
+  the pinned 8. The clock stage of r11 gave the same report at both counts,
+  but r12 has not been rebuilt at the pinned counts.
+- The static drop on VDD rose from 1.59% (r11) to 2.01% in r12, worst at a
+  dummy load of the clock tree. It is within the 3% limit, and its cause was
+  not traced.
 - `signoff`'s DRC samples 66 of the die's 330 windows rather than all of it.
 - The SRAM models in `tb/models/` are three near-copies.
 
@@ -151,19 +160,19 @@ integrator's notes are in `doc/integration.rst`.
 
 ## Release
 
-Release 1.0 is run r11 at commit 0cba81c, and it is **not signed off**. Its
+Release 1.0 is run r12 at commit f27ae86, and it is **not signed off**. Its
 notes are in `doc/release_notes.rst`. `signoff run --release` from a clean
-checkout of 0cba81c, on r11's build, printed:
+checkout of f27ae86, on r12's build, printed:
 
     SIGNOFF FAIL crabapple_psm (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, levels, faults
 
 The open items, with their figures:
 
-| item | r11 | target |
+| item | r12 | target |
 |---|---|---|
 | mutants caught | 25 of 30 (83%) | 85% |
-| `clk` insertion at the flops, SS | 351.7 ps at most (mean 317.3 ps) | below 300 ps, the plan's |
-| `clk` skew at the flops, SS | 64.6 ps | below 30 ps, the plan's |
+| `clk` insertion at the flops, SS | 312.5 ps at most (mean 288.6 ps) | below 300 ps, the plan's |
+| `clk` skew at the flops, SS | 48.7 ps | below 30 ps, the plan's |
 
 The release run compares a run's figures with `runs/signoff.csv` and refuses
 `--record`, so it runs on its own from a clean checkout, on a build made from
@@ -196,8 +205,8 @@ grid and placement in another. On the placed database it then runs
 `signoff run --early` and the floorplan check beside the early group of
 `tests/checks/run.sh`, which plants a bad input for each of the project's own
 checks and requires each check to fail on it. A run of `.ci/run` from a clean
-clone of commit 8f1cb3c passed 11 of 11 steps in 10 minutes, beside a detailed
-route at 12 threads.
+clone of commit a67e08a passed 11 of 11 steps in 9 minutes, beside the
+release run of `signoff`.
 
 `make signoff` rebuilds every stage whose inputs changed, up to the GDS and the
 hand-off views, and then runs the whole `signoff run` (both modes, SS, TT and
