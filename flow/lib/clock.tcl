@@ -295,18 +295,13 @@ proc clock_leaves {clock scene} {
   return $leaves
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 proc input_pin_of {instance} {
   return [expr {[is_clock_gate $instance] ? "CLK" : "A"}]
 }
 
 # The tree builder balances each gate's own tree, and its delay buffers set the gated trees
 # against the free one, but the leaves still end up 100 ps apart. Its delay buffers are removed,
-# and each early leaf gets delay buffers ahead of its driver until the mean latency of its
-# registers is within half a step of the latest leaf's. Later rounds correct the step.
+# and balance_clock_leaves sets the leaves against each other instead.
 proc remove_tree_delays {} {
   set names {}
   foreach instance [[ord::get_db_block] getInsts] {
