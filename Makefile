@@ -40,20 +40,26 @@ all: final
 # its output. Content, not time stamps, decides, because every checkout lays the files anew.
 #   $(1) stage, $(2) output, $(3) inputs, $(4) command
 define run_stage
-	@mkdir -p $(BUILD)/$(1)
-	@inputs="$$( { echo '$(4) $(TOOL_VERSIONS)'; cat $(3); } | sha256sum | cut -d' ' -f1 )"; \
-	if [ -f $(2) ] && [ "$$inputs" = "$$(cat $(BUILD)/$(1)/inputs.sha256 2>/dev/null)" ]; then \
-	  echo "$(1): inputs unchanged, keeping $(2)"; \
+$(call run_stage_in,$(BUILD)/$(1),$(1),$(2),$(3),$(4))
+endef
+
+# The same for a stage whose folder lies elsewhere than $(BUILD).
+#   $(1) folder, $(2) name, $(3) output, $(4) inputs, $(5) command
+define run_stage_in
+	@mkdir -p $(1)
+	@inputs="$$( { echo '$(5) $(TOOL_VERSIONS)'; cat $(4); } | sha256sum | cut -d' ' -f1 )"; \
+	if [ -f $(3) ] && [ "$$inputs" = "$$(cat $(1)/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "$(2): inputs unchanged, keeping $(3)"; \
 	else \
-	  rm -f $(BUILD)/$(1)/inputs.sha256; \
+	  rm -f $(1)/inputs.sha256; \
 	  start=$$(date +%s); \
-	  echo "$(1): running, log in $(BUILD)/$(1)/$(1).log"; \
-	  if $(4) > $(BUILD)/$(1)/$(1).log 2>&1; then \
-	    echo "$$inputs" > $(BUILD)/$(1)/inputs.sha256; \
-	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo "$(2): running, log in $(1)/$(2).log"; \
+	  if $(5) > $(1)/$(2).log 2>&1; then \
+	    echo "$$inputs" > $(1)/inputs.sha256; \
+	    echo "$(2): done in $$(( $$(date +%s) - start )) s"; \
 	  else \
-	    tail -n 25 $(BUILD)/$(1)/$(1).log; \
-	    echo "$(1): FAILED after $$(( $$(date +%s) - start )) s, log in $(BUILD)/$(1)/$(1).log"; \
+	    tail -n 25 $(1)/$(2).log; \
+	    echo "$(2): FAILED after $$(( $$(date +%s) - start )) s, log in $(1)/$(2).log"; \
 	    exit 1; \
 	  fi; \
 	fi
@@ -210,23 +216,26 @@ ci:
 	$(call lane_tally,ci,$(CI_LOGS),$(CI_CHECKS) $(CI_BUILD) $(CI_PLACED) $(CI_FAULTS))
 
 # SIGN-OFF
-# Rebuilds whatever changed up to GDS and the hand-off views, then runs the sign-off command in one
-# lane and the project's own checks in another beside it. Every step runs even when an earlier one
-# fails. Each step's output is in build/signoff-logs. RECORD=1 renews runs/signoff.csv with this
-# run's figures.
+# Rebuilds whatever changed up to GDS and the hand-off views of release 1.0 and of the 1.1 ECO on its
+# database, then runs the sign-off command on both, one after the other, in one lane and the
+# project's own checks of both in another beside it. Every step runs even when an earlier one fails.
+# Each step's output is in build/signoff-logs. RECORD=1 renews runs/signoff.csv with this run's
+# figures.
 OWN_CHECKS := scan-check reset-check vt-mix check-final utilization rf-port-slack views-check clock-report \
 	check-faults-early check-faults-final
+EDGE_FLAG_CHECKS := edge-flag-scan-check edge-flag-reset-check edge-flag-vt-mix edge-flag-check-final \
+	edge-flag-utilization edge-flag-rf-port-slack edge-flag-views-check edge-flag-clock-report
 SIGNOFF_LOGS := build/signoff-logs
 
-signoff: views
+signoff: views edge-flag-views
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; \
 	$(call lane_function,signoff,$(SIGNOFF_LOGS),0); \
-	lane signoff-run > $(SIGNOFF_LOGS)/signoff.lane & \
-	lane $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own.lane; \
+	lane signoff-run edge-flag-signoff-run > $(SIGNOFF_LOGS)/signoff.lane & \
+	lane $(OWN_CHECKS) $(EDGE_FLAG_CHECKS) > $(SIGNOFF_LOGS)/own.lane; \
 	wait; \
-	tail -n 3 $(SIGNOFF_LOGS)/signoff-run.log; \
+	tail -n 3 $(SIGNOFF_LOGS)/signoff-run.log $(SIGNOFF_LOGS)/edge-flag-signoff-run.log; \
 	cat $(SIGNOFF_LOGS)/signoff.lane $(SIGNOFF_LOGS)/own.lane; \
-	$(call lane_tally,signoff,$(SIGNOFF_LOGS),signoff-run $(OWN_CHECKS))
+	$(call lane_tally,signoff,$(SIGNOFF_LOGS),signoff-run edge-flag-signoff-run $(OWN_CHECKS) $(EDGE_FLAG_CHECKS))
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 4 $(if $(RECORD),--record)
@@ -246,3 +255,88 @@ check-faults-final: views
 
 clean:
 	rm -rf $(BUILD)
+
+# RELEASE 1.1: EDGE FLAG ECO
+# Release 1.0's sources stay as they are, so the ECO's RTL, model and bench changes are patches, applied
+# here to a copy. The copy's design JSON names the copy's files from the project's root, and each bench
+# run reads the copy's cases, which the patched generator writes.
+EDGE_FLAG := build/edge_flag
+EDGE_FLAG_SOURCE := $(EDGE_FLAG)/source
+
+.PHONY: edge-flag-source edge-flag-synth edge-flag-eco edge-flag-final edge-flag-views edge-flag-signoff-run \
+	edge-flag-scan-check edge-flag-reset-check edge-flag-vt-mix edge-flag-check-final edge-flag-utilization \
+	edge-flag-rf-port-slack edge-flag-views-check edge-flag-clock-report
+
+edge-flag-source:
+	rm -rf $(EDGE_FLAG_SOURCE)
+	mkdir -p $(EDGE_FLAG_SOURCE)
+	cp -r design.json rtl tb model tests $(EDGE_FLAG_SOURCE)
+	for file in eco/edge_flag/*.patch; do \
+	  patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(EDGE_FLAG_SOURCE) < $$file || exit 1; \
+	done
+	rm -rf $(EDGE_FLAG_SOURCE)/tests/cases
+	$(PYTHON_EXE) $(EDGE_FLAG_SOURCE)/model/gen_cases.py $(EDGE_FLAG_SOURCE)/tests/cases
+	$(PYTHON_EXE) scripts/copy_design_json.py design.json $(EDGE_FLAG_SOURCE) $(EDGE_FLAG_SOURCE)/design.json
+
+EDGE_FLAG_CONFIG := signoff/$(DESIGN)_edge_flag.toml
+
+# The main synthesis script on the patched copy. Both netlists are also written as JSON, with the
+# cells' pin directions, for the cone search of the ECO.
+netlist_json = env LIBERTY_DIR=$(EDGE_FLAG)/synth/lib NETLIST=$(1) JSON=$(2) yosys -q -c scripts/netlist_json.tcl
+
+edge-flag-synth: edge-flag-source synth
+	$(call run_stage_in,$(EDGE_FLAG)/synth,edge-flag-synth,$(EDGE_FLAG)/synth/$(DESIGN)_start.json,\
+	  $(EDGE_FLAG_SOURCE)/design.json $(addprefix $(EDGE_FLAG_SOURCE)/,$(RTL)) $(call stage_inputs,synth) \
+	    scripts/netlist_json.tcl $(SYNTH_NETLIST),\
+	  bash -c "env DESIGN_JSON=$(EDGE_FLAG_SOURCE)/design.json SYNTH_DIR=$(EDGE_FLAG)/synth yosys -c flow/$(DESIGN)/synth.tcl \
+	    && $(call netlist_json,$(EDGE_FLAG)/synth/$(DESIGN).v,$(EDGE_FLAG)/synth/$(DESIGN).json) \
+	    && $(call netlist_json,$(SYNTH_NETLIST),$(EDGE_FLAG)/synth/$(DESIGN)_start.json)")
+
+# The patch on release 1.0's final database, and its detailed route
+edge-flag-eco: final edge-flag-synth
+	$(call run_stage_in,$(EDGE_FLAG)/eco,edge-flag-eco,$(EDGE_FLAG)/eco/$(DESIGN).odb,\
+	  $(call stage_inputs,edge_flag) scripts/eco_cones.py $(SDC) $(BUILD)/final/inputs.sha256 \
+	    $(EDGE_FLAG)/synth/inputs.sha256,\
+	  env BUILD_DIR=$(EDGE_FLAG) START_DIR=$(BUILD) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/edge_flag.tcl)
+
+edge-flag-final: edge-flag-eco
+	$(call run_stage_in,$(EDGE_FLAG)/final,edge-flag-final,$(EDGE_FLAG)/final/$(DESIGN).gds,\
+	  $(call stage_inputs,final) scripts/rf_port_slack.tcl scripts/routed_picture.py $(SDC) \
+	    $(EDGE_FLAG)/eco/inputs.sha256,\
+	  env BUILD_DIR=$(EDGE_FLAG) $(OPENROAD) flow/$(DESIGN)/final.tcl)
+
+edge-flag-views: edge-flag-final
+	$(call run_stage_in,$(EDGE_FLAG)/views,edge-flag-views,$(EDGE_FLAG)/views/$(DESIGN)_FF.lib,\
+	  $(call stage_inputs,views) scripts/write_netlist.tcl constraints/$(DESIGN)_shift.sdc $(SDC) \
+	    $(EDGE_FLAG)/final/inputs.sha256,\
+	  env BUILD_DIR=$(EDGE_FLAG) bash -c "CORNER=SS $(OPENROAD) flow/$(DESIGN)/views.tcl && CORNER=FF $(OPENROAD) flow/$(DESIGN)/views.tcl")
+
+# CHECKS OF RELEASE 1.1
+edge-flag-signoff-run: edge-flag-views
+	signoff run $(EDGE_FLAG_CONFIG) -D build=$(EDGE_FLAG) -D start=$(BUILD) -j 4 $(if $(RECORD),--record)
+
+edge-flag-scan-check: edge-flag-final
+	bash scripts/scan_shift_check.sh $(EDGE_FLAG)/final/$(DESIGN).odb $(EDGE_FLAG)/eco/scan_chains.txt $(EDGE_FLAG)/scan_shift
+
+edge-flag-reset-check: edge-flag-source
+	bash scripts/reset_x_check.sh $(EDGE_FLAG_SOURCE)/rtl $(EDGE_FLAG)/reset_x
+
+edge-flag-vt-mix: edge-flag-final
+	DATABASE=$(EDGE_FLAG)/final/$(DESIGN).odb $(OPENROAD) scripts/vt_mix.tcl
+
+edge-flag-check-final: edge-flag-final
+	BUILD_DIR=$(EDGE_FLAG) DATABASE=$(EDGE_FLAG)/final/$(DESIGN).odb \
+	  FLOORPLAN_DATABASE=$(BUILD)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
+
+edge-flag-utilization: edge-flag-synth
+	tclsh scripts/utilization.tcl $(EDGE_FLAG)/synth/$(DESIGN).stat.json
+
+edge-flag-rf-port-slack: edge-flag-final
+	DATABASE=$(EDGE_FLAG)/final/$(DESIGN).odb SPEF=$(EDGE_FLAG)/final/$(DESIGN).spef CLOCK_TREE_BUILT=1 \
+	  bash scripts/rf_port_check.sh
+
+edge-flag-views-check: edge-flag-views
+	bash scripts/check_views.sh $(EDGE_FLAG)
+
+edge-flag-clock-report: edge-flag-final
+	DATABASE=$(EDGE_FLAG)/final/$(DESIGN).odb SPEF=$(EDGE_FLAG)/final/$(DESIGN).spef $(OPENROAD) scripts/clock_report.tcl

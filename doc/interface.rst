@@ -9,6 +9,10 @@ and all registers are in the ``clk`` domain. The register port is on
 a request and acknowledge crossing. The design behind these rules is given in
 the design specification.
 
+This specification describes release 1.1, which adds one control bit
+(``EDGE_FLAG``) to release 1.0. Text that differs from release 1.0 is marked
+(release 1.1), and section Release 1.0 gives what that release does instead.
+
 
 Ports
 =====
@@ -222,7 +226,8 @@ expects a new band.
 
 * A beat with band start, taken in SYNC or where a new band is expected, starts
   a band when it is a valid band start and ``BAND_TILES`` is not 0.
-  ``BAND_TILES`` and ``SAD_THRESHOLD`` are copied for the band at that beat.
+  ``BAND_TILES`` and ``SAD_THRESHOLD``, with ``EDGE_FLAG`` (release 1.1), are
+  copied for the band at that beat.
   Otherwise the beat adds 1 to ``DISCARD_COUNT`` (a band dropped for
   ``BAND_TILES`` = 0 is counted this way), it is dropped, and the input goes to
   SYNC.
@@ -303,6 +308,27 @@ a new band. This is how it finds its place after a core reset, which can cut a
 tile, and after a band cut by a framing error, which sends fewer tiles than the
 band had. A band that gives no tile sends no band start.
 
+Tile flag
+---------
+
+The search gives each of shots 1 to 3 a winning SAD and a winning vector
+(dx, dy) in binned samples, as defined in the design specification, section
+Search function. A shot is flagged in either of these cases:
+
+* Its winning SAD is greater than the threshold of its band.
+* ``EDGE_FLAG`` of its band is 1, and \|dx\| = 3 or \|dy\| = 3 (release 1.1).
+
+The flag of a tile is the OR of the flags of its shots 1 to 3. It is sent in
+``m_axis_tuser[0]``, kept in ``LAST_VECTORS`` and counted by ``FLAG_COUNT``.
+The threshold and ``EDGE_FLAG`` of a band are the values copied at its band
+start (section Input stream).
+
+The second term marks a tile whose best match lies on the edge of the search
+range (release 1.1). The true shift of such a tile may lie beyond the range, so
+the back end should fall back for it as for a poor match. ``EDGE_FLAG`` changes
+the flag alone. Vectors, tie-breaks and the output samples are the same with it
+at 0 or 1.
+
 
 Register port
 =============
@@ -371,8 +397,9 @@ Register map
      - ``SAD_THRESHOLD``
      - RW
      - 0xFFFF
-     - [15:0] a tile is flagged when the winning SAD of a shot is greater,
-       copied at each band start
+     - [15:0] threshold of the SAD term of the tile flag, [16] ``EDGE_FLAG``
+       (release 1.1), 1 to add the edge term. Both are copied at each band
+       start.
    * - 0x0C
      - ``STATUS``
      - RO
@@ -387,7 +414,7 @@ Register map
      - ``FLAG_COUNT``
      - RO, WC
      - 0
-     - [31:0] flagged tiles sent
+     - [31:0] flagged tiles sent, for either term of the flag (release 1.1)
    * - 0x18
      - ``DISCARD_COUNT``
      - RO, WC
@@ -401,9 +428,10 @@ Register map
      - [18:0] vectors and flag of the last tile sent
 
 WC means that a write of any value clears the register. Other writes to RO
-registers are ignored. Unused bits read 0 and ignore writes. Addresses not in
-the table, including those that are not multiples of 4, read 0 and ignore
-writes.
+registers are ignored. Unused bits read 0 and ignore writes. In the RW
+registers these are ``BAND_TILES`` [31:10] and ``SAD_THRESHOLD`` [31:17]
+(release 1.1). Addresses not in the table, including those that are not
+multiples of 4, read 0 and ignore writes.
 
 * ``STATUS`` shows the state of the block when it is read. After a core reset it
   reads 0x3 until the first beat with band start is taken.
@@ -413,7 +441,8 @@ writes.
   are vx1 [2:0], vy1 [5:3], vx2 [8:6], vy2 [11:9], vx3 [14:12], vy3 [17:15],
   each in 3-bit two's complement, and the flag [18].
 * The ``BAND_TILES`` and ``SAD_THRESHOLD`` registers read back the value last
-  written, not the copy that a band in flight uses.
+  written, ``EDGE_FLAG`` included (release 1.1), not the copy that a band in
+  flight uses.
 
 
 Resets
@@ -504,7 +533,8 @@ Where requests meet
        counted.
    * - a read served in the same ``clk`` cycle as an update of its register
      - The read returns the value before the update.
-   * - ``BAND_TILES`` or ``SAD_THRESHOLD`` written while a band is in flight
+   * - ``BAND_TILES`` or ``SAD_THRESHOLD`` (with ``EDGE_FLAG``, release 1.1)
+       written while a band is in flight
      - The band keeps the values copied at its band start. The new value takes
        effect at the next band start. A write served in the cycle in which a
        band-start beat is taken is not seen by that band.
@@ -529,3 +559,14 @@ Where requests meet
      - A slot is allocated only after both its busy bits are clear, at the
        earliest in the cycle after the last release. The two releases of a slot
        can fall in the same cycle.
+
+
+Release 1.0
+===========
+
+Release 1.0 stays in production. In it bit 16 of ``SAD_THRESHOLD`` is unused,
+so it reads 0 and ignores writes (unused bits [31:16]), and a shot is flagged
+by its SAD alone. Every other rule in this specification holds for both
+releases. Release 1.1 with ``EDGE_FLAG`` at 0 behaves exactly as release 1.0,
+bit for bit at every port. Software can tell the two apart by writing 1 to bit
+16 of ``SAD_THRESHOLD``, which reads back as 1 in release 1.1 only.

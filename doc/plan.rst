@@ -13,6 +13,12 @@ The block is one flat ASAP7 hard macro, ``crabapple_psm``, closed at 1.06 GHz
 ports and registers is given in the interface specification. This document gives
 the design behind it, its floorplan and its clocking.
 
+This document describes release 1.1, which adds the edge-of-range flag
+(``EDGE_FLAG``) to release 1.0 and is built as an ECO on the routed database
+of release 1.0 (section Release 1.1). Text that differs from release 1.0 is
+marked (release 1.1). Release 1.0 stays in production, and it is this design
+without the edge flag.
+
 The search follows the motion estimator of "The Design of a Smart Imaging Core
 for Automotive and Consumer Applications: A Case Study" (section 5, Motion
 Estimation Coprocessor), which computes SADs between a buffered reference block
@@ -51,7 +57,8 @@ tile n is searched and tile n-1 is realigned.
    * - ``psm_sad_lane``
      - window select by dx, 8 absolute differences, adder tree, 7 accumulators
    * - ``psm_best``
-     - minimum SAD with tie-break, threshold flag, vector queue entry
+     - minimum SAD with tie-break, threshold flag and edge flag (release 1.1),
+       vector queue entry
    * - ``psm_realign``
      - shot buffer reads, sample select, colour routing, green average, stream
        master, raw release
@@ -142,7 +149,8 @@ The widths follow from the samples. The largest luma value is
 (4 x 16383) >> 6 = 1023, which needs 10 bits. A row of eight absolute
 differences sums to at most 8184 (13 bits), and a SAD to at most
 64 x 1023 = 65,472, which fits 16 bits without saturation. The reset value of
-``SAD_THRESHOLD`` (0xFFFF) therefore flags no tile.
+the threshold (0xFFFF) therefore flags no tile by its SAD, and ``EDGE_FLAG``
+resets to 0 (release 1.1).
 
 R = 4 would need 24 x 9 = 216 compute cycles per tile with eight absolute
 differences per lane and cycle, which misses the requirement of 192 cycles. R =
@@ -185,6 +193,8 @@ and most of the cell area.
      - 310
    * - registers and bridge (both domains)
      - 290
+   * - ``EDGE_FLAG`` register, copies and slot tags (release 1.1)
+     - 9
    * - total
      - about 9,400
 
@@ -211,6 +221,11 @@ the plan, and a range of 4 misses the throughput, so the range stays at 3.
 The layout adds cells. After the clock tree and global route (run r04) the block
 holds 61,670 instances, of which 13,053 are hold buffers. The plan's figure is
 kept as the planned size, and the count is checked against it at each run.
+
+Release 1.1 adds nine flops to the RTL and eleven to the netlist of release
+1.0, with the logic of the edge term (section Release 1.1). Its cell and
+instance counts come from the layout of its ECO and are given in the ECO's run
+record.
 
 
 Memories
@@ -327,6 +342,8 @@ blocks and the two counts drift apart at each band change.
 * ``last``, block N of its band
 * ``first``, block 0 of its band
 * ``threshold[15:0]``, the copy of ``SAD_THRESHOLD`` taken at the band start
+* ``edge_flag``, the copy of ``EDGE_FLAG`` taken at the band start (release
+  1.1)
 
 The search keeps a separate block counter b and walks the blocks in order:
 
@@ -412,6 +429,12 @@ key {SAD, \|dx\|+\|dy\|, raster index}, compared in that order, smallest first.
 The raster index is (dy+3) x 7 + (dx+3), which is dy first and then dx, starting
 at (-3, -3).
 
+When the last column is in, ``psm_best`` loads the vector of the shot and its
+flag (``shot_flag``), and ``psm_search_ctrl`` ORs the flags of the three shots
+into the queue entry of the tile. The threshold of the tile comes from the tag
+of block n through a register in ``psm_search_ctrl`` (``threshold_q``), and
+``EDGE_FLAG`` takes the same path (release 1.1).
+
 Search function
 ---------------
 
@@ -428,8 +451,10 @@ rows -6 and -5 give binned row -3). For tile n:
   ``|ref[r][c] - win_k[r+dy+3][c+dx+3]|`` for dx and dy from -3 to 3.
 * The vector ``v_k`` of shot k is the (dx, dy) with the least key defined
   above. ``v_0`` is (0, 0).
-* The tile is flagged when the winning SAD of any of shots 1 to 3 is greater
-  than the threshold of its band, taken from the tag of block n.
+* The tile is flagged by the rule of the interface specification, section
+  Tile flag, from ``SAD_k(v_k)`` and ``v_k`` of shots 1 to 3 and from the
+  threshold and ``EDGE_FLAG`` of its band (release 1.1), both taken from the
+  tags of block n.
 
 
 Realignment and output
@@ -785,7 +810,9 @@ run since has called for an RTL change. From the freeze on, these are fixed:
      - x 199.5 to 219.5, y 0 to 20
 
 A later RTL change needs a reason from a report, a review or a failing test,
-and must keep the outline and the pins.
+and must keep the outline and the pins. Release 1.1 changes the RTL only by
+the patches of its ECO, which make applies to a copy (section Release 1.1). It
+adds no port.
 
 
 Power grid
@@ -834,3 +861,89 @@ balance the clock leaves. The clock tree's own buffers are SLVT, which took
 about 30 ps off the insertion delay (run r08). Elsewhere SLVT is used only
 where repair needs it and is held at or under 32% of cells, counted by a
 project script on the final netlist.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds one function. With ``EDGE_FLAG`` (bit 16 of
+``SAD_THRESHOLD``) at 1, a shot whose winning vector lies on the edge of the
+search range is flagged as well as one whose SAD exceeds the threshold. The
+rule and its purpose are given in the interface specification, section Tile
+flag. With ``EDGE_FLAG`` at 0 the block behaves exactly as release 1.0, bit for
+bit at every port.
+
+``EDGE_FLAG`` follows the threshold register by register. It is loaded with
+each beat into the head and skid registers of the input, copied for the band at
+its band start, tagged to every block slot of the band and selected for each
+tile from the tag of block n. A band therefore uses the value in force when its
+first beat is accepted, for all of its tiles, and a write during a band applies
+from the next band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 8 22 28
+
+   * - module
+     - register
+     - flops
+     - beside
+     - contents
+   * - ``psm_regs``
+     - ``edge_flag_q``
+     - 1
+     - ``sad_threshold_q``
+     - ``EDGE_FLAG``, reset to 0, read at bit 16
+   * - ``psm_input``
+     - ``head_edge_flag_q``
+     - 1
+     - ``head_threshold_q``
+     - value with the beat in the head register
+   * - ``psm_input``
+     - ``skid_edge_flag_q``
+     - 1
+     - ``skid_threshold_q``
+     - value with the beat in the skid register
+   * - ``psm_input``
+     - ``edge_flag_q``
+     - 1
+     - ``threshold_q``
+     - copy for the band being loaded
+   * - ``psm_input``
+     - ``edge_flag_tag_q[3:0]``
+     - 4
+     - ``threshold_tag_q``
+     - tag of each block slot
+   * - ``psm_search_ctrl``
+     - ``edge_flag_q``
+     - 1
+     - ``threshold_q``
+     - value for the tile being searched, from the tag of block n
+   * - ``psm_best``
+     - ``shot_flag``
+     - 0
+     -
+     - existing register, gains the edge term
+
+The edge term tests the winning vector, which the running minimum of
+``psm_best`` already holds, so it adds logic in front of ``shot_flag`` and no
+pipeline stage. The flag reaches the vector queue in the same cycle as in
+release 1.0, and the queue entry keeps its format.
+
+``EDGE_FLAG`` is written through the bridge as bit 16 of the write data. The
+bridge RTL carries all 32 bits, but synthesis of release 1.0 removed bits 16 to
+31 of the held write data (``hold_wdata_q``, ``cfg_clk``) and of the access
+register (``access_wdata_q``, ``clk``), because nothing read them. The pin
+``cfg_wdata[16]`` reaches no cell in the routed database of release 1.0. The
+ECO therefore also adds bit 16 of both registers, eleven flops in all, and
+connects the pin. The new bit crosses from ``cfg_clk`` to ``clk`` as the other
+write data bits do, under the same bound of one ``clk`` period. The read side
+keeps its registers, and only the logic in front of bit 16 of the read data
+register changes.
+
+The RTL and scripts of release 1.0 stay as they are, so make still rebuilds its
+database. The RTL changes are patches in ``eco/edge_flag``, which make applies
+to a copy, and the ECO adds the new flops and gates to the routed database of
+release 1.0 (run r12). It must keep the outline, the pins and the scan plan of
+section Modes and test. Cell counts, placement, timing and sign-off figures of
+release 1.1 are given in the ECO's run record.
