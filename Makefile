@@ -267,16 +267,23 @@ EDGE_FLAG_SOURCE := $(EDGE_FLAG)/source
 	edge-flag-scan-check edge-flag-reset-check edge-flag-vt-mix edge-flag-check-final edge-flag-utilization \
 	edge-flag-rf-port-slack edge-flag-views-check edge-flag-clock-report
 
+# The copy is made beside the old one and takes its place only when its content differs, so that a
+# sign-off lane that makes it again never pulls it from under a run that reads it.
 edge-flag-source:
-	rm -rf $(EDGE_FLAG_SOURCE)
-	mkdir -p $(EDGE_FLAG_SOURCE)
-	cp -r design.json rtl tb model tests $(EDGE_FLAG_SOURCE)
+	rm -rf $(EDGE_FLAG_SOURCE).new
+	mkdir -p $(EDGE_FLAG_SOURCE).new
+	cp -r design.json rtl tb model tests $(EDGE_FLAG_SOURCE).new
 	for file in eco/edge_flag/*.patch; do \
-	  patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(EDGE_FLAG_SOURCE) < $$file || exit 1; \
+	  patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(EDGE_FLAG_SOURCE).new < $$file || exit 1; \
 	done
-	rm -rf $(EDGE_FLAG_SOURCE)/tests/cases
-	$(PYTHON_EXE) $(EDGE_FLAG_SOURCE)/model/gen_cases.py $(EDGE_FLAG_SOURCE)/tests/cases
-	$(PYTHON_EXE) scripts/copy_design_json.py design.json $(EDGE_FLAG_SOURCE) $(EDGE_FLAG_SOURCE)/design.json
+	rm -rf $(EDGE_FLAG_SOURCE).new/tests/cases
+	$(PYTHON_EXE) $(EDGE_FLAG_SOURCE).new/model/gen_cases.py $(EDGE_FLAG_SOURCE).new/tests/cases
+	$(PYTHON_EXE) scripts/copy_design_json.py design.json $(EDGE_FLAG_SOURCE) $(EDGE_FLAG_SOURCE).new/design.json
+	if diff -rq -x __pycache__ $(EDGE_FLAG_SOURCE).new $(EDGE_FLAG_SOURCE) > /dev/null 2>&1; then \
+	  rm -rf $(EDGE_FLAG_SOURCE).new; \
+	else \
+	  rm -rf $(EDGE_FLAG_SOURCE) && mv $(EDGE_FLAG_SOURCE).new $(EDGE_FLAG_SOURCE); \
+	fi
 
 EDGE_FLAG_CONFIG := signoff/$(DESIGN)_edge_flag.toml
 

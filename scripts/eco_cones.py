@@ -3,13 +3,17 @@
 Reads the new and the old synthesized netlist as Yosys JSON and the instance names of the start
 database, and writes a Tcl file for flow/lib/functional_eco.tcl. A cone runs back from a register's
 D pin through combinational cells and stops at registers, macros, ports and constants, and at any net
-that the old netlist already has: a net whose driver, and everything behind it back to registers and
-ports, is built alike in both netlists, and whose driving cell is still in the database. Registers
-are matched by name without the suffix that Yosys appends to a flop's name ($_DFF_P_ and the like).
+that the old netlist already has. A net of the old netlist counts as the same when both read the same
+registers and ports and agree on 1024 random values of them, and its driving cell must still be in
+the database. ABC rebuilds shared logic differently when the RTL changes, so nets are matched by
+function, not by structure; the equivalence check of sign-off proves the result. Registers are
+matched by name without the suffix that Yosys appends to a flop's name ($_DFF_P_ and the like).
 """
 import argparse
+import glob
 import hashlib
 import json
+import random
 import re
 import sys
 
@@ -45,52 +49,91 @@ def output_drivers(module):
     return driver
 
 
-# STRUCTURAL SIGNATURES
-# A net's signature is the hash of its driver's type and output pin with the signatures of the
-# driver's inputs, down to registers (by name), macros, ports and constants.
-def signatures(module, driver):
+# CELL FUNCTIONS
+# The Liberty function of each output pin, as a Python expression on integers used as bit vectors.
+def liberty_functions(folder):
+    functions = {}
+    for path in glob.glob(f"{folder}/*.lib"):
+        cell = pin = None
+        with open(path) as channel:
+            for line in channel:
+                found = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if found:
+                    cell, pin = found.group(1), None
+                    continue
+                found = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if found and cell and pin:
+                    text = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions[(cell, pin)] = text
+    return functions
+
+
+# RANDOM SIMULATION
+# Every register output, port and macro output gets the same random values in both netlists, by its
+# name, and each net's value and its support (the leaves that it reads) follow from its driver.
+WIDTH = 1024
+MASK = (1 << WIDTH) - 1
+
+
+def leaf_name(module, driver, bit):
+    if bit in ("0", "1", "x", "z"):
+        return f"const {bit}"
+    kind, name, pin = driver.get(bit, ("open", str(bit), None))
+    if kind != "cell":
+        return f"{kind} {name}"
+    cell_type = module["cells"][name]["type"]
+    if REGISTER.match(cell_type):
+        return f"register {register_key(name)} {pin}"
+    if MACRO.match(cell_type) or CLOCK_GATE.match(cell_type):
+        return f"macro {name} {pin}"
+    return None
+
+
+def simulate(module, driver, functions):
     cells = module["cells"]
-    known = {}
-
-    def leaf(bit):
-        if bit in ("0", "1", "x"):
-            return f"const {bit}"
-        kind, name, pin = driver.get(bit, ("open", str(bit), None))
-        if kind != "cell":
-            return f"{kind} {name}"
-        cell_type = cells[name]["type"]
-        if REGISTER.match(cell_type):
-            return f"register {register_key(name)} {pin}"
-        if MACRO.match(cell_type) or CLOCK_GATE.match(cell_type):
-            return f"macro {name} {pin}"
-        return None
-
+    value = {}
+    support = {}
     for start in list(driver):
         stack = [start]
         while stack:
             bit = stack[-1]
-            if bit in known:
+            if bit in value:
                 stack.pop()
                 continue
-            text = leaf(bit)
-            if text is not None:
-                known[bit] = text
+            leaf = leaf_name(module, driver, bit)
+            if leaf is not None:
+                if leaf.startswith("const"):
+                    value[bit] = MASK if leaf.endswith("1") else 0
+                    support[bit] = frozenset()
+                else:
+                    seed = int(hashlib.sha256(leaf.encode()).hexdigest(), 16)
+                    value[bit] = random.Random(seed).getrandbits(WIDTH)
+                    support[bit] = frozenset([leaf])
                 stack.pop()
                 continue
             _, name, pin = driver[bit]
             cell = cells[name]
-            inputs = [(input_pin, bits[0]) for input_pin, bits in sorted(cell["connections"].items())
-                      if cell["port_directions"].get(input_pin) == "input"]
-            waiting = [input_bit for _, input_bit in inputs if input_bit not in known
-                       and leaf(input_bit) is None]
+            inputs = {input_pin: bits[0] for input_pin, bits in cell["connections"].items()
+                      if cell["port_directions"].get(input_pin) == "input"}
+            waiting = [input_bit for input_bit in inputs.values() if input_bit not in value]
             if waiting:
                 stack.extend(waiting)
                 continue
-            parts = [cell["type"], pin] + [f"{input_pin}={known.get(input_bit) or leaf(input_bit)}"
-                                           for input_pin, input_bit in inputs]
-            known[bit] = hashlib.sha1(" ".join(parts).encode()).hexdigest()
+            text = functions.get((cell["type"], pin))
+            if text is None:
+                sys.exit(f"eco_cones: no Liberty function for {cell['type']} pin {pin}")
+            if text.strip() in ("0", "1"):
+                value[bit] = MASK if text.strip() == "1" else 0
+            else:
+                names = {input_pin: value[input_bit] for input_pin, input_bit in inputs.items()}
+                value[bit] = eval(text, {"__builtins__": {}}, names) & MASK
+            support[bit] = frozenset().union(*(support[input_bit] for input_bit in inputs.values()))
             stack.pop()
-    return known
+    return value, support
 
 
 def main():
@@ -98,6 +141,7 @@ def main():
     parser.add_argument("netlist_json")
     parser.add_argument("old_netlist_json")
     parser.add_argument("start_instances", help="instance names and masters of the start database")
+    parser.add_argument("--liberty", required=True, help="folder of the cells' Liberty files")
     parser.add_argument("--top", default="crabapple_psm")
     parser.add_argument("--changed", nargs="*", default=[], help="registers whose cones change")
     parser.add_argument("--prefix", default="eco")
@@ -117,14 +161,22 @@ def main():
     start = {register_key(name) for name, master in instances.items() if REGISTER.match(master)}
 
     # NETS OF THE OLD NETLIST
-    new_signature = signatures(module, driver)
+    functions = liberty_functions(args.liberty)
+    new_value, new_support = simulate(module, driver, functions)
     old_driver = output_drivers(old_module)
-    old_signature = signatures(old_module, old_driver)
+    old_value, old_support = simulate(old_module, old_driver, functions)
     old_nets = {}
-    for bit, text in old_signature.items():
+    for bit, bits_value in old_value.items():
         kind, name, pin = old_driver[bit]
-        if kind == "cell" and name in instances and not REGISTER.match(old_cells[name]["type"]):
-            old_nets.setdefault(text, (name, pin))
+        if (kind == "cell" and name in instances and not REGISTER.match(old_cells[name]["type"])
+                and bits_value not in (0, MASK)):
+            old_nets.setdefault(bits_value, []).append((name, pin, bit))
+
+    def old_net_for(bit):
+        for name, pin, old_bit in old_nets.get(new_value.get(bit), []):
+            if old_support[old_bit] == new_support[bit]:
+                return name, pin
+        return None
 
     registers = {register_key(name): name for name, cell in cells.items() if REGISTER.match(cell["type"])}
     added = sorted(key for key in registers if key not in start)
@@ -163,8 +215,9 @@ def main():
             sys.exit(f"eco_cones: a data cone reaches the clock gate {name}")
         if name in cone_cells:
             return
-        if new_signature.get(bit) in old_nets:
-            leaves[net_of(bit)] = ("cell",) + old_nets[new_signature[bit]]
+        same = old_net_for(bit)
+        if same is not None:
+            leaves[net_of(bit)] = ("cell",) + same
             return
         cone_cells[name] = cell
         for input_pin, bits in cell["connections"].items():

@@ -87,27 +87,24 @@ reason = "no register has a writable bit above bit 16, so bits 31 to 17 of the w
 [frozen]
 start = "$start/final/crabapple_psm.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["_67757_", "_67758_", "_69609_", "_69612_", "_69613_", "_69614_", "_69615_", "_69616_",
-          "_69617_", "_69618_", "_69621_", "_69622_", "_69623_", "_69624_", "_69625_", "_69627_",
-          "_69628_", "_69630_", "_69631_", "_69632_", "_69633_", "_69638_", "_69639_", "_69641_",
-          "_69642_", "_69644_", "_69645_", "_69646_", "_69647_", "_69648_", "_69649_", "_69650_",
-          "_69653_", "_69654_", "_69655_", "_69658_", "_69659_", "_69660_", "_69661_", "_69662_",
-          "_69663_", "_69664_", "_69665_", "_69666_", "_69667_", "_69668_", "_69669_", "_69670_",
-          "_69671_", "_69672_", "_69673_", "_69674_", "_69675_", "_69676_", "_69677_", "_69678_"]
+except = ["_67757_", "_67758_", "_69633_", "_69641_", "_69642_", "_69644_", "_69645_", "_69646_",
+          "_69647_", "_69648_", "_69654_", "_69660_", "_69663_", "_69664_", "_69665_", "_69666_",
+          "_69667_", "_69668_", "_69669_", "_69670_", "_69671_", "_69672_", "_69673_", "_69674_",
+          "_69675_", "_69676_", "_69677_", "_69678_"]
 reason = "gates of the old input cones of u_search.u_best.shot_flag and u_bridge.read_data_q[16], swept once the new cones drive those registers"
 
 # Twice the estimate recorded in eco/edge_flag/README.rst before the first run, and no cell moved
 [[goal]]
 figure = "cells_added"
-max = 524
+max = 174
 
 [[goal]]
 figure = "cells_removed"
-max = 112
+max = 56
 
 [[goal]]
 figure = "cells_resized"
-max = 6
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -115,7 +112,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1100
+max = 446
 
 # The outline and pins stay as released, so the abstract of 1.1 must equal release 1.0's.
 [[rebuilt]]

@@ -90,23 +90,26 @@ Physical change
 ``make edge-flag-eco`` builds the change on release 1.0's final database with
 ``flow/crabapple_psm/edge_flag.tcl``. The new netlist comes from the main synthesis script run on the
 copy. ``scripts/eco_cones.py`` finds the added registers by name and copies the input cones of the
-added registers and of the two changed ones, down to registers, ports, macros and any net that both
-netlists build alike from the same registers. The old cone gates that lose their last load are swept.
-New flops are scan flops on the clock net of the nearest register that the new netlist clocks from
+added registers and of the two changed ones. A cone stops at registers, ports, macros and any net of
+the old netlist that reads the same registers and agrees with it on 1024 random values of them. ABC
+builds shared logic afresh when the RTL changes, so a match by structure alone copied 240 cells, 138 of
+them the enable logic of u_input.edge_flag_q that the database already holds. The old cone gates
+that lose their last load are swept, and the equivalence check of sign-off proves the result. New
+flops are scan flops on the clock net of the nearest register that the new netlist clocks from
 the same net, and join that register's chain right after it.
 
-We estimated the change before the first routed run, from the patch and its legalization on release
-1.0's database (no routing), as the sign-off tool counts it. Fill cells give way where a new cell
-lands and are not counted.
+We estimated the change before the first routed run, from the patch, its legalization and its
+timing repair on release 1.0's database without routing, as the sign-off tool counts it. Fill cells
+give way where a new cell lands and are not counted.
 
 =================  ========  ===================================================================
 figure             estimate  from
 =================  ========  ===================================================================
-cells added        262       240 cone cells, 11 flops, 1 port buffer, 10 repair buffers
-cells removed      56        old cone gates of shot_flag and read data bit 16
-cells resized      3         timing repair
+cells added        87        64 cone cells, 11 flops, 1 port buffer, 11 repair buffers
+cells removed      28        old cone gates of shot_flag and read data bit 16
+cells resized      0         repair resized only new cells
 cells moved        0         every old cell is held while the new ones are legalized
-nets rerouted      550       nets of the new and resized cells and those that lost a load
+nets rerouted      223       195 nets opened for the route (11 of them clock leaves), 28 removed
 =================  ========  ===================================================================
 
 The sign-off configuration of 1.1 sets each goal at twice these figures, and cells moved at 0.

@@ -29,8 +29,8 @@ log_step "cones"
 set changed_registers {u_search.u_best.shot_flag {u_bridge.read_data_q[16]}}
 write_instance_names [stage_report eco start_instances.txt]
 exec $::env(PYTHON_EXE) scripts/eco_cones.py $::build_dir/synth/$design.json $::build_dir/synth/${design}_start.json \
-  [stage_report eco start_instances.txt] --changed {*}$changed_registers --prefix edge_flag \
-  --out [stage_report eco cones.tcl] >@ stdout
+  [stage_report eco start_instances.txt] --liberty $::build_dir/synth/lib --changed {*}$changed_registers \
+  --prefix edge_flag --out [stage_report eco cones.tcl] >@ stdout
 
 # PATCH
 log_step "patch"
