@@ -180,31 +180,31 @@ proc sweep_dead_cells {nets} {
 }
 
 # SCAN CHAINS
-# The scan path from a flop runs through its QN net, maybe through buffers, to the next SI pin or
-# to the chain's output buffer. Returns that pin.
+# The scan path from a flop runs through its QN net, maybe through buffers that repair put on any
+# branch of it, to the next SI pin or to the chain's output buffer. Returns that pin.
 proc scan_successor {flop} {
-  set net [[$flop findITerm QN] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        return $iterm
-      }
-      if {[is_buffer $master] && [string match scan* [[$iterm getInst] getName]]} {
-        return $iterm
-      }
-      if {[regexp {^(BUF|HB)} [$master getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
+  set nets [list [[$flop findITerm QN] getNet]]
+  for {set depth 0} {$depth < 8 && $nets ne {}} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set instance [$iterm getInst]
+        set master [$instance getMaster]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+        if {[is_buffer $master] && [string match scan* [$instance getName]]} {
+          return $iterm
+        }
+        if {[regexp {^(BUF|HB)} [$master getName]]} {
+          lappend next [[$instance findITerm Y] getNet]
+        }
       }
     }
-    if {$next eq "NULL"} {
-      break
-    }
-    set net $next
+    set nets $next
   }
   return ""
 }
@@ -214,7 +214,7 @@ proc chain_of {flop} {
   for {set step 0} {$step < 600} {incr step} {
     set pin [scan_successor $flop]
     if {$pin eq ""} {
-      return ""
+      utl::error FLW 65 "no scan path found after [$flop getName]"
     }
     set instance [$pin getInst]
     if {[[$pin getMTerm] getName] ne "SI"} {
@@ -222,11 +222,11 @@ proc chain_of {flop} {
       foreach bterm [$net getBTerms] {
         return [$bterm getName]
       }
-      return ""
+      utl::error FLW 64 "the scan path after [$flop getName] ends at [$instance getName], not at a scan output"
     }
     set flop $instance
   }
-  return ""
+  utl::error FLW 66 "the scan path from [$flop getName] runs past 600 flops"
 }
 
 # Each new flop goes into the chain right after the register whose clock net it shares, so the
