@@ -85,7 +85,9 @@ set violations_file [stage_report eco drc.rpt]
 # The router writes its markers after every pass (drc.rpt-N.rpt), so that those of the first pass,
 # which the route of release 1.0 met far from its changes, can be read.
 set_debug_level DRT report 1
+set saved_rules [relax_rule_spacing {M1 M2 M3}]
 set violations [route_open_nets $violations_file]
+restore_rule_spacing $saved_rules
 puts "eco route: $violations violations"
 if {![design_is_routed -verbose]} {
   utl::error FLW 62 "the design has unrouted nets after the ECO"

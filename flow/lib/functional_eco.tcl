@@ -393,3 +393,32 @@ proc put_back_fill {fill new_instances} {
   puts "fill: $restored cells put back, [llength $dropped] gave way to new cells: [join $dropped]"
   return $dropped
 }
+
+# CLOCK RULES FOR THE ROUTE
+# The tree's non-default rules ask for double spacing on M1 to M3 too, where a clock net has only
+# its pin landings, since the clock routes on M4 to M7. The router does not hold the landings to the
+# rule while it routes them, but does when it reads the routing back. So for the route of a change
+# the rules take each lower layer's own spacing, and get theirs back once it is done. Returns what
+# restore_rule_spacing needs.
+proc relax_rule_spacing {layers} {
+  set saved {}
+  foreach rule [[ord::get_db_block] getNonDefaultRules] {
+    foreach name $layers {
+      set layer [[ord::get_db_tech] findLayer $name]
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+        lappend saved [list $layer_rule [$layer_rule getSpacing]]
+        $layer_rule setSpacing [$layer getSpacing]
+      }
+    }
+  }
+  puts "clock rules: [llength $saved] layer rules take the layer's own spacing on [join $layers {, }]"
+  return $saved
+}
+
+proc restore_rule_spacing {saved} {
+  foreach entry $saved {
+    lassign $entry layer_rule spacing
+    $layer_rule setSpacing $spacing
+  }
+}
