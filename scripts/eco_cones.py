@@ -4,9 +4,11 @@ Reads the new and the old synthesized netlist as Yosys JSON and the instance nam
 database, and writes a Tcl file for flow/lib/functional_eco.tcl. A cone runs back from a register's
 D pin through combinational cells and stops at registers, macros, ports and constants, and at any net
 that the old netlist already has. A net of the old netlist counts as the same when both read the same
-registers and ports and agree on 1024 random values of them, and its driving cell must still be in
-the database. ABC rebuilds shared logic differently when the RTL changes, so nets are matched by
-function, not by structure; the equivalence check of sign-off proves the result. Registers are
+registers and ports, at most 16 of them, and agree on every value of those, and its driving cell must
+still be in the database. Random values pick the candidates and the full truth table decides, because
+two nets that read many leaves can agree on a thousand random values and still differ (the band-start
+enable of u_input.edge_flag_q did). ABC rebuilds shared logic differently when the RTL changes, so
+nets are matched by function, not by structure. Registers are
 matched by name without the suffix that Yosys appends to a flop's name ($_DFF_P_ and the like).
 """
 import argparse
@@ -70,6 +72,53 @@ def liberty_functions(folder):
                     text = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
                     functions[(cell, pin)] = text
     return functions
+
+
+# TRUTH TABLES
+# Each leaf of the support takes the column of one variable of the full table, so that one pass
+# over the cone gives the function on every value of its support.
+def truth_table(module, driver, functions, bit, leaves):
+    cells = module["cells"]
+    width = 1 << len(leaves)
+    mask = (1 << width) - 1
+    column = {}
+    for index, leaf in enumerate(leaves):
+        pattern = 0
+        for row in range(width):
+            if row >> index & 1:
+                pattern |= 1 << row
+        column[leaf] = pattern
+    value = {}
+    stack = [bit]
+    while stack:
+        current = stack[-1]
+        if current in value:
+            stack.pop()
+            continue
+        leaf = leaf_name(module, driver, current)
+        if leaf is not None:
+            if leaf.startswith("const"):
+                value[current] = mask if leaf.endswith("1") else 0
+            else:
+                value[current] = column[leaf]
+            stack.pop()
+            continue
+        _, name, pin = driver[current]
+        cell = cells[name]
+        inputs = {input_pin: bits[0] for input_pin, bits in cell["connections"].items()
+                  if cell["port_directions"].get(input_pin) == "input"}
+        waiting = [input_bit for input_bit in inputs.values() if input_bit not in value]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        text = functions[(cell["type"], pin)].strip()
+        if text in ("0", "1"):
+            value[current] = mask if text == "1" else 0
+        else:
+            names = {input_pin: value[input_bit] for input_pin, input_bit in inputs.items()}
+            value[current] = eval(text, {"__builtins__": {}}, names) & mask
+        stack.pop()
+    return value[bit]
 
 
 # RANDOM SIMULATION
@@ -173,8 +222,15 @@ def main():
             old_nets.setdefault(bits_value, []).append((name, pin, bit))
 
     def old_net_for(bit):
+        support = new_support.get(bit, frozenset())
+        if len(support) > 16:
+            return None
         for name, pin, old_bit in old_nets.get(new_value.get(bit), []):
-            if old_support[old_bit] == new_support[bit]:
+            if old_support[old_bit] != support:
+                continue
+            leaves = sorted(support)
+            if (truth_table(module, driver, functions, bit, leaves)
+                    == truth_table(old_module, old_driver, functions, old_bit, leaves)):
                 return name, pin
         return None
 

@@ -60,7 +60,7 @@ proc apply_functional_patch {prefix twins} {
   foreach entry $eco_added {
     lassign $entry name master - d_id qn_id
     set flop [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $twins $master]] [database_name $name]]
-    dict set nets $qn_id [odb::dbNet_create $block ${prefix}_[register_key $name]]
+    dict set nets $qn_id [odb::dbNet_create $block [database_name ${prefix}_[register_key $name]]]
     [$flop findITerm QN] connect [dict get $nets $qn_id]
     dict set registers [register_key $name] $flop
     lappend created $flop
