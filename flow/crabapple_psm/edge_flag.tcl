@@ -62,9 +62,12 @@ foreach net [changed_nets $snapshot] {
 puts [timing_line "patched"]
 
 # REPAIR
+# The repair sees placement estimates for the new nets, and the route then takes about 8 ps from
+# them: in run r14 a path to u_input.g_raw[2]'s clock gate left the repair at +2.5 ps and the route
+# at -5.4 ps. So setup gets a margin of 15 ps.
 log_step "repair"
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 3
 set changed [changed_instances $snapshot]
 place_changed_cells $changed
