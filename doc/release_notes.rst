@@ -2,10 +2,76 @@
 Crabapple-PSM release notes
 ===========================
 
+Release 1.1
+===========
+
+Release 1.1 of ``crabapple_psm`` adds one function to release 1.0. With
+``EDGE_FLAG`` (bit 16 of ``SAD_THRESHOLD``, reset 0) at 1, a shot is also
+flagged when its winning vector lies on the edge of the search range, so the
+back end can fall back for a tile whose true shift may lie beyond it. With the
+bit at 0 the block behaves as release 1.0 at every port (interface
+specification, section Tile flag). **It is not signed off.**
+
+It is the database of run r14 at commit 17841b7, a functional ECO on the final
+database of release 1.0 as rebuilt by run r13: the outline, the pins and their
+order, and the place of every cell of release 1.0 are kept (``frozen`` passes),
+apart from 28 gates of the two old cones that the change left without a load.
+The RTL, model and bench changes are the patches in ``eco/edge_flag/``, which
+``make`` applies to a copy, and the ECO is ``flow/crabapple_psm/edge_flag.tcl``.
+
+The LEF is release 1.0's, byte for byte (``views/crabapple_psm.lef``). The SS
+and FF Liberty of 1.1 are ``views/crabapple_psm_edge_flag_SS.lib`` and
+``views/crabapple_psm_edge_flag_FF.lib``. The integration checks
+(``make edge-flag-views-check``) pass on them. The GDS, netlist, SPEF and SDC
+are written by ``make edge-flag-views``.
+
+``signoff run signoff/crabapple_psm_edge_flag.toml --release`` from a clean
+checkout of 17841b7 with the locked limits beside it, on r14's build, passed
+``lock`` and ``record`` (16 of 16) and printed::
+
+    SIGNOFF FAIL crabapple_psm_edge_flag (not signed off): 29 passed; failed: mutants, goals; not applicable: antenna, levels, faults
+
+Open items of 1.1
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - item
+     - figure
+     - target
+   * - mutants caught by the testbench
+     - 25 of 30 (83%)
+     - 85% (26 of 30)
+   * - ``clk`` insertion at the flops, SS
+     - 312.6 ps at most, mean 288.8 ps
+     - below 300 ps (the plan's)
+   * - ``clk`` skew at the flops, SS
+     - 48.8 ps
+     - below 30 ps (the plan's)
+   * - cells added by the ECO
+     - 185
+     - at most 174, twice the estimate
+   * - cells resized by the ECO
+     - 5
+     - at most 0, twice the estimate
+   * - nets rerouted by the ECO
+     - 1,450
+     - at most 446, twice the estimate
+
+Equivalence with the synthesized netlist and the RTL of 1.1, timing (setup
++6.6 ps at SS, hold +3.7 ps at FF), ``frozen`` and every other check of
+``signoff`` pass, as do the project's checks of 1.1 but the clock report (run
+record of r14).
+
 Release 1.0
 ===========
 
 Release 1.0 of ``crabapple_psm`` is the database of run r12 at commit f27ae86.
+Run r13 rebuilt it from an empty build at the pinned thread counts (commit
+f3e6022), byte for byte, and its ``make signoff`` ended SIGNOFF OPEN on
+mutants alone.
 Run r12 took r11's placed and stitched database (r11 rebuilt the flow from
 synthesis) through the clock tree of commit 58f0909, the route, the ECO and
 sign-off. **It is not signed off.** It goes to chip integration from the best
@@ -14,8 +80,8 @@ routed database that the closure work reached, with the open items below.
 The views are those of section Hand-off views of the integration notes. The
 LEF and the SS and FF Liberty are committed under ``views/`` and equal the
 ones that r12 built. The GDS, netlist, SPEF and SDC are not committed, and
-``make views`` at commit f27ae86 writes them again, in about 100 minutes from
-an empty build on a 15-core machine (r11's time).
+``make views`` at commit f27ae86 writes them again, in about 110 minutes from
+an empty build on a 15-core machine (r13's time).
 
 ``signoff run signoff/crabapple_psm.toml --release`` from a clean checkout of
 f27ae86, on r12's build, printed::

@@ -183,6 +183,25 @@ ideal and wires are estimated from placement.
      - 0 beyond stock rules (66 of 330 windows), 0 router
      - 54.3% (cells 8,209 um2)
 
+   * - r13
+     - f3e6022
+     - whole flow from an empty build at the pinned thread counts, views and whole sign-off (OPEN); repeats r12 byte for byte
+     - +38.1 (signoff)
+     - 0
+     - +3.7 (FF, signoff)
+     - 0
+     - 0 beyond stock rules (66 of 330 windows), 0 router
+     - 54.3% (cells 8,209 um2)
+   * - r14
+     - d2757ef, views 8c82ff2 (first try 36d208c)
+     - release 1.1 ECO on r13's final database, views and sign-off of 1.1 (FAIL on its goals, mutants open); first try FAIL on equivalence
+     - +6.6 (signoff)
+     - 0
+     - +3.7 (FF, signoff)
+     - 0
+     - 0 beyond stock rules (66 of 330 windows), 0 router
+     - 54.4% (cells 8,093 um2, signoff)
+
 Records:
 
 * `r01-trial-synthesis.rst`
@@ -197,3 +216,5 @@ Records:
 * `r09-eco.rst` (with r10)
 * `r11-signoff.rst`
 * `r12-clock-tree.rst`
+* `r13-rebuild.rst`
+* `r14-edge-flag-eco.rst`

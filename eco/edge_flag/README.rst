@@ -91,10 +91,9 @@ Physical change
 ``flow/crabapple_psm/edge_flag.tcl``. The new netlist comes from the main synthesis script run on the
 copy. ``scripts/eco_cones.py`` finds the added registers by name and copies the input cones of the
 added registers and of the two changed ones. A cone stops at registers, ports, macros and any net of
-the old netlist that reads the same registers and agrees with it on 1024 random values of them. ABC
-builds shared logic afresh when the RTL changes, so a match by structure alone copied 240 cells, 138 of
-them the enable logic of u_input.edge_flag_q that the database already holds. The old cone gates
-that lose their last load are swept, and the equivalence check of sign-off proves the result. New
+the old netlist whose full truth table over the same support, of 16 leaves at most, is the same.
+The old cone gates that lose their last load are swept, and the equivalence check of sign-off proves
+the result. New
 flops are scan flops on the clock net of the nearest register that the new netlist clocks from
 the same net, and join that register's chain right after it.
 
@@ -112,7 +111,10 @@ cells moved        0         every old cell is held while the new ones are legal
 nets rerouted      223       195 nets opened for the route (11 of them clock leaves), 28 removed
 =================  ========  ===================================================================
 
-The sign-off configuration of 1.1 sets each goal at twice these figures, and cells moved at 0.
+The sign-off configuration of 1.1 sets each goal at twice these figures, and cells moved at 0. The
+estimate came from an earlier cone search that matched old nets on 1,024 random values and copied 64
+cells. Sign-off's equivalence check proved it wrong on u_input.edge_flag_q, and the sound search
+copies 162. The run record of r14 gives the result against the estimate.
 
 Checks
 ------

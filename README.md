@@ -10,58 +10,76 @@ all four shots into full R, G and B. It is one flat ASAP7 hard macro,
 
 ![Layout](doc/images/crabapple_psm_routed.png)
 
-Final layout of run r12 (commit f27ae86), drawn from its final DEF by
-`scripts/routed_picture.py`: the seven SRAMs (luma buffers north-west, shot
+Final layout of release 1.1 (run r14, commit 17841b7), drawn from its final DEF
+by `scripts/routed_picture.py`: the seven SRAMs (luma buffers north-west, shot
 buffers east, the vector queue south), the monitor keep-out in the south-east
 corner, the pin edges of each interface, and the standard cells shaded by the
 unit they belong to.
 
-**Status: not signed off.** Release 1.0 is made from run r12 at commit
-f27ae86. Run r11 rebuilt the whole flow from synthesis on a new machine and
-repeated r09's database exactly; r12 took r11's stitched database through a
-new clock tree (commit 58f0909), the route, the ECO and sign-off.
-`make signoff` ended with SIGNOFF OPEN: every check of `signoff` passes but
-mutants, where the testbench catches 25 of 30 against a bar of 26. The
-release run (`signoff run --release`) ended with SIGNOFF FAIL on the same
-item. Of the project's own checks, all pass but the clock report, which
-misses the plan's insertion and skew targets. The RTL is frozen at commit
-a248ca1, with the outline and pins.
+**Status: not signed off.** Two releases stand:
+
+- Release 1.0 is the database of run r12 (commit f27ae86). Run r13 rebuilt it
+  from an empty build at the pinned thread counts (commit f3e6022) and repeated
+  it byte for byte. Its sign-off ends SIGNOFF OPEN on mutants alone.
+- Release 1.1 adds the edge-of-range flag (`EDGE_FLAG`, bit 16 of
+  `SAD_THRESHOLD`) as a functional ECO on release 1.0's final database, with
+  the outline and pins unchanged (run r14, commit 17841b7). Its RTL, model and
+  bench changes are patches in `eco/edge_flag/`, and its sign-off has its own
+  configuration, `signoff/crabapple_psm_edge_flag.toml`. Its stages ran
+  by make on r13's database, and its `signoff run --record` ended SIGNOFF
+  FAIL on its own goals alone (cells added, cells resized and nets rerouted over twice the estimate made
+  before the first routed run), with mutants open. Equivalence with its
+  synthesized netlist and its RTL, timing and every other check pass; setup
+  at SS is +6.6 ps against release 1.0's +38.1 ps.
+
+Release 1.0's RTL is frozen at commit a248ca1 with the outline and pins, and
+`make` still rebuilds it unchanged.
 
 ## Targets and results
 
 Figures are at SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold,
-with 5% OCV, from `signoff` on extracted parasitics, in the `make signoff` of
-run r12 at commit 58f0909. "r12 build" marks the project's own scripts in the
-same `make signoff`, except the scan shift check, which ran at f27ae86 once
-its testbench had a model of the ICGx4 gate.
+with 5% OCV, from `signoff` on extracted parasitics. Release 1.0's column is
+the `make signoff` of run r13 at commit f3e6022, whose `signoff` figures and
+project checks equal r12's. Release 1.1's is run r14: `signoff run --record`
+and the project's `edge-flag-*` checks on the database that commit d2757ef
+builds (the same flow as 17841b7, whose later commits change views, records
+and documents only). Rows marked (own) come from the project's scripts.
 
-| target (the specification's) | measured | run, commit |
+| target (the specification's) | release 1.0, r13 | release 1.1, r14 |
 |---|---|---|
-| core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +38.1 ps in func mode, +817.9 ps in shift mode | r12, 58f0909 |
-| hold at FF, 8 ps uncertainty | +3.7 ps (a scan input of lane 6) | r12, 58f0909 |
-| slew 200 ps, capacitance, fanout, port buffers | no pin over at any corner, every port buffered | r12, 58f0909 |
-| clock slew 60 ps | 50.6 ps at TT, the worst register clock pin (68.3 ps in r08) | r12, 58f0909 |
-| clock insertion below 300 ps, skew below 30 ps at SS | 263.8 to 312.5 ps at the flops (mean 288.6 ps), spread 48.7 ps, SRAM clock pins 203 to 247 ps, `scripts/clock_report.tcl` (missed, listed; r11: 287.1 to 351.7 ps, 64.6 ps) | r12 build, 58f0909 |
-| port registers near the mean clock arrival | within 21.2 ps of the mean at SS (`clocks` port skew passes) | r12, 58f0909 |
-| static IR drop within 3% per rail | 2.01% (14.1 mV, VDD), 1.80% (VSS), fed at the M9 pin straps | r12, 58f0909 |
-| power of the sustained workload | 64.9 mW, of which 43.5 mW the SRAMs at the specification's figures | r12, 58f0909 |
-| DRC, LVS, routing | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass, 0 router violations | r12, 58f0909 |
-| bench matches the bit-exact model | 16 of 16 items, all 12 runs, on RTL and on the synthesized and final netlists | r12, 58f0909 |
-| sustained rate, 192 cycles per tile or fewer | 174 cycles per tile | r12, 58f0909 |
-| coverage 90% of lines and branches | 100% of lines, 98.9% of branches | r12, 58f0909 |
-| mutants: 85% of 30, 70% of 20 in control | 83% (25 of 30, open, listed), 90% (18 of 20) | r12, 58f0909 |
-| equivalence and structure | final netlist equals the synthesized one and the RTL; crossings pass | r12, 58f0909 |
-| planned size about 51,000 cells | 40,776 logic cells synthesized (`size`: at most 76,500); 50,516 placed cells after the ECO | r12, 58f0909 |
-| outline 1.5:1 at 48% starting utilization | 219.51 x 146.34 um die, 47.8% at sizing, 54.3% routed | r12, 58f0909 |
-| SLVT at most 32% of cells | 3.3% (1,668 of 50,516), `scripts/vt_mix.tcl` | r12 build, 58f0909 |
-| register file read in one cycle, no exception | worst port slack +250.0 ps (lane 6), `scripts/rf_port_check.sh` | r12 build, 58f0909 |
-| 24 scan chains of at most 450 flops | 22 of 438, one of 424, the `cfg_clk` chain of 65; the shift simulation passes on the final database | r12 build, f27ae86 |
-| no unknown control output after reset | Icarus four-state check passes | r12 build, 58f0909 |
-| floorplan rules on the final database | 17 of 17 pass (`scripts/check_floorplan.tcl`) | r12 build, 58f0909 |
-| hand-off views agree with the plan, the GDS and flat timing | `scripts/check_views.sh` passes; the committed LEF and Liberty equal the built ones (`rebuilt`) | r12 build, 58f0909 |
+| core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +38.1 ps (func), +817.9 ps (shift) | setup WNS +6.6 ps (func), +793.3 ps (shift) |
+| hold at FF, 8 ps uncertainty | +3.7 ps (a scan input of lane 6) | +3.7 ps (the same scan input) |
+| slew 200 ps, capacitance, fanout, port buffers | no pin over at any corner, every port buffered | no pin over at any corner, every port buffered (`cfg_wdata[16]` by the ECO) |
+| clock slew 60 ps | 50.6 ps at TT, the worst register clock pin | 50.6 ps at TT |
+| clock insertion below 300 ps, skew below 30 ps at SS (own) | 263.8 to 312.5 ps at the flops (mean 288.6 ps), spread 48.7 ps, SRAM clock pins 203 to 247 ps (missed, listed) | 263.8 to 312.6 ps at the flops (mean 288.8 ps), spread 48.8 ps, SRAM clock pins 203 to 247 ps (missed, listed) |
+| port registers near the mean clock arrival | within 21.2 ps of the mean at SS | within 21.3 ps of the mean at SS |
+| static IR drop within 3% per rail | 2.01% (14.1 mV, VDD), 1.80% (VSS), fed at the M9 pin straps | 2.01% (14.1 mV, VDD), 1.80% (VSS) |
+| power of the sustained workload | 64.9 mW, of which 43.5 mW the SRAMs at the specification's figures | 65.0 mW, of which 43.5 mW the SRAMs |
+| DRC, LVS, routing | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass |
+| bench matches the bit-exact model | 16 of 16 items, all 12 runs, on RTL and on the synthesized and final netlists | 16 of 16 items, all 12 runs with the cases of 1.1, on the patched RTL and both netlists |
+| sustained rate, 192 cycles per tile or fewer | 174 cycles per tile | 174 cycles per tile |
+| coverage 90% of lines and branches | 100% of lines, 98.9% of branches | 100% of lines, 98.9% of branches |
+| mutants: 85% of 30, 70% of 20 in control | 83% (25 of 30, open, listed), 90% (18 of 20) | 83% (25 of 30, open, listed), 90% (18 of 20) |
+| equivalence and structure | final netlist equals the synthesized one and the RTL; crossings pass | final netlist equals 1.1's synthesized netlist and its patched RTL; crossings pass |
+| planned size about 51,000 cells | 43,336 cells synthesized (`size`: at most 76,500); 50,516 placed after the ECO | 43,412 cells synthesized; 50,673 placed |
+| outline 1.5:1 at 48% starting utilization | 219.51 x 146.34 um die, 47.8% at sizing, 54.3% routed | the same die, 54.4% routed |
+| SLVT at most 32% of cells (own) | 3.3% (1,668 of 50,516) | 3.3% (1,673 of 50,673) |
+| register file read in one cycle, no exception (own) | worst port slack +250.0 ps (lane 6) | worst port slack +249.5 ps (lane 6) |
+| 24 scan chains of at most 450 flops (own) | 22 of 438, one of 424, the `cfg_clk` chain of 65; the shift simulation passes | six chains grew by 1 to 5 flops, the longest to 443, the `cfg_clk` chain to 66; the shift simulation passes |
+| no unknown control output after reset (own) | Icarus four-state check passes | passes on the patched RTL |
+| floorplan rules on the final database (own) | 17 of 17 pass | all pass (0 failed) |
+| hand-off views agree with the plan, the GDS and flat timing (own) | `scripts/check_views.sh` passes; committed LEF and Liberty equal the built ones | passes on 1.1's views; the LEF equals release 1.0's, the committed Liberty of 1.1 equals the built one |
+| ECO goals: cells added, removed, resized at most twice the estimate (87, 28, 0), none moved | not an ECO | 185 added (missed, listed), 28 removed, 5 resized (missed, listed), 0 moved |
+| ECO goal: nets rerouted at most twice the estimate (223) | not an ECO | 1,450 (missed, listed) |
+| outline, pins, pin order and placement of release 1.0 kept (`frozen`) | not an ECO | all kept; the 28 swept gates of the old cones are the only exceptions |
+
+The synthesized count of r01 (40,776 logic cells) left out buffers and ties;
+43,336 is `signoff`'s own figure (`synth_cells`) for the netlist that r13
+places.
 
 Run records are in `runs/` (`runs/index.rst` lists every run). Short excerpts
-of r12's sign-off reports are in `runs/r12/`, and of r11's in `runs/r11/`:
+of r14's sign-off reports (release 1.1) are in `runs/r14/`, of r12's in
+`runs/r12/`, and of r11's in `runs/r11/`:
 the worst setup and hold path of each mode and corner, the slew, capacitance
 and fanout reports, the IR figures and the check summary, written by
 `scripts/signoff_excerpts.py`. The open items are in `signoff/pending`.
@@ -96,12 +114,33 @@ database:
 - The hand-off views are built by `make views`, committed under `views/`, and
   checked for integration (`make views-check`, all checks pass on r12). A
   rebuild on a new machine (r11) gave r09's committed views byte for byte.
+- The rebuild at the pinned thread counts (r13): every stage of r12, whose
+  clock tree and global route had run at 3 threads, came out byte for byte.
+- The markers of the ECO route (run r14). The router's first incremental pass
+  on a routed database met 2,000 to 3,000 markers far from the change in every
+  ECO from r08 on. 1,258 of the 1,941 of r14's first try were M1 and M2
+  spacings of clock nets under the tree's non-default rules: the route writes
+  their pin landings with the TAPER mark, the router drops it when it reads
+  the routing back, and its checker then holds the landings to double spacing.
+  With the rules at each lower layer's own spacing for the route of a change,
+  no marker of the first pass lay farther than 10 um from it (first routed
+  try of r14: 681 markers against 1,941). The fix is in
+  the ECO library of release 1.1; release 1.0's ECO stage keeps its frozen
+  route.
 
 Open, each in `signoff/pending` with its cause:
 
-- Mutants 25 of 30 against a bar of 26. No test at the ports catches the five
-  survivors, and the bench may not reach inside the design (reasons in
-  `signoff/pending`). This item alone keeps `signoff` from a pass.
+- Mutants 25 of 30 against a bar of 26, in both releases. No test at the ports
+  catches the five survivors, and the bench may not reach inside the design
+  (reasons and the proof logs of each survivor in `signoff/pending`). This item
+  alone keeps release 1.0 from a pass.
+- Release 1.1's goals on the size of the ECO (run r14): 185 cells added
+  against 174, 5 resized against 0 and 1,450 nets rerouted against 446, each
+  twice the estimate made before the first routed run. That estimate came
+  from a cone search that sign-off's equivalence check proved unsound; the
+  sound one copies 162 cells instead of 64, the route needed a 15 ps setup
+  margin that resized five cells, and 656 of the rerouted nets are clock nets
+  written again with the same shapes (`signoff/pending`).
 - Clock insertion and skew against the plan's 300 ps and 30 ps: 263.8 to
   312.5 ps at the flops (mean 288.6 ps) and a spread of 48.7 ps in r12. SLVT
   tree buffers were the first attempt (r08). The clock stage of r12 found the
@@ -115,25 +154,29 @@ Open, each in `signoff/pending` with its cause:
 
 Weaknesses known, not yet mended:
 
-- When the ECO reads the routed database again, the router's first pass
-  reports 2,000 to 3,000 M1 and M2 spacing markers far from the changes
-  (2,987 in r08, 3,003 in r11, 2,131 in r12, for 14 to 35 rerouted nets),
-  which its DRC-mode passes then clear. The cause is not found. The router's `check_drc` on the routed
-  database, started once to tell whether the markers are already in it, took
-  32 GB beside the ECO's 24 GB route, so the kernel stopped the ECO and the
-  check was stopped unfinished (record of r11).
+- Release 1.0's ECO stage still meets the router's markers far from its change
+  when it is rebuilt (2,131 in r13), since its route is frozen. Its DRC-mode
+  passes clear them.
+- The remaining markers of 1.1's first ECO pass lie mostly on the 3.99 um grid
+  of the router's workers, where the new routes cross from one worker to the
+  next, and the DRC-mode passes redraw neighbours of the new routes within
+  about 20 um. With the tree's rules changed for the route, the router writes
+  every net under a rule again, so 658 clock nets come out with the same shapes
+  but without the TAPER mark on their pin landings, which sign-off counts as
+  rerouted.
+- The cone search of the ECO matches an old net only over a support of 16
+  leaves at most. Wider shared logic, such as the band-start enable of the
+  input unit, is copied rather than reused.
 - The ECO routes of r08 to r11 stopped once on DRT-1231 at the scan enable
   pin of `u_search.g_lane[1].u_lane.window_q[116]`, a cell that the ECO does
-  not touch, and started again with its nets unrouted. The ECO of r12 did not
-  meet it, and the cause is not known.
-- The clock tree and global route stages of r12 ran at 3 threads rather than
-  the pinned 8. The clock stage of r11 gave the same report at both counts,
-  but r12 has not been rebuilt at the pinned counts.
+  not touch. r12, r13 and r14 did not meet it, and its cause is not known.
 - The static drop on VDD rose from 1.59% (r11) to 2.01% in r12, worst at a
   dummy load of the clock tree. It is within the 3% limit, and its cause was
   not traced.
 - `signoff`'s DRC samples 66 of the die's 330 windows rather than all of it.
 - The SRAM models in `tb/models/` are three near-copies.
+- The final stage of 1.1 prints its cell count with the fill that the ECO put
+  back (151,826 in r14), not the 50,516 that release 1.0's count compares.
 
 ## Hand-off views
 
@@ -160,25 +203,37 @@ integrator's notes are in `doc/integration.rst`.
 
 ## Release
 
-Release 1.0 is run r12 at commit f27ae86, and it is **not signed off**. Its
-notes are in `doc/release_notes.rst`. `signoff run --release` from a clean
-checkout of f27ae86, on r12's build, printed:
+Neither release is signed off. Their notes are in `doc/release_notes.rst`.
+
+Release 1.0 is run r12 at commit f27ae86. `signoff run --release` from a
+clean checkout of f27ae86, on r12's build, with no lock beside it, printed:
 
     SIGNOFF FAIL crabapple_psm (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, levels, faults
 
+Release 1.1 is run r14 at commit 17841b7. `signoff run --release` with its own
+configuration, from a clean checkout of 17841b7 with the locked limits beside it
+(so the lock was compared), on r14's build, passed `lock` and `record`
+(16 of 16) and printed:
+
+    SIGNOFF FAIL crabapple_psm_edge_flag (not signed off): 29 passed; failed: mutants, goals; not applicable: antenna, levels, faults
+
 The open items, with their figures:
 
-| item | r12 | target |
-|---|---|---|
-| mutants caught | 25 of 30 (83%) | 85% |
-| `clk` insertion at the flops, SS | 312.5 ps at most (mean 288.6 ps) | below 300 ps, the plan's |
-| `clk` skew at the flops, SS | 48.7 ps | below 30 ps, the plan's |
+| item | release 1.0 (r12, r13) | release 1.1 (r14) | target |
+|---|---|---|---|
+| mutants caught | 25 of 30 (83%) | 25 of 30 (83%) | 85% |
+| `clk` insertion at the flops, SS | 312.5 ps at most (mean 288.6 ps) | 312.6 ps at most (mean 288.8 ps) | below 300 ps, the plan's |
+| `clk` skew at the flops, SS | 48.7 ps | 48.8 ps | below 30 ps, the plan's |
+| cells added by the ECO | not an ECO | 185 | at most 174, twice the estimate |
+| cells resized by the ECO | not an ECO | 5 | at most 0, twice the estimate |
+| nets rerouted by the ECO | not an ECO | 1,450 | at most 446, twice the estimate |
 
 The release run compares a run's figures with `runs/signoff.csv` and refuses
 `--record`, so it runs on its own from a clean checkout, on a build made from
 that commit:
 
     signoff run signoff/crabapple_psm.toml --release -D build=$PWD/build/crabapple_psm -j 4 --out build/release
+    signoff run signoff/crabapple_psm_edge_flag.toml --release -D build=$PWD/build/edge_flag -D start=$PWD/build/crabapple_psm -j 4 --out build/release_1.1
 
 ## Documents
 
@@ -205,24 +260,30 @@ grid and placement in another. On the placed database it then runs
 `signoff run --early` and the floorplan check beside the early group of
 `tests/checks/run.sh`, which plants a bad input for each of the project's own
 checks and requires each check to fail on it. A run of `.ci/run` from a clean
-clone of commit a67e08a passed 11 of 11 steps in 9 minutes, beside the
-release run of `signoff`.
+clone of commit 8c82ff2 passed 11 of 11 steps in 11 minutes, beside the
+sign-off of release 1.1. CI covers release 1.0's sources; release 1.1 is
+checked by `make signoff`.
 
 `make signoff` rebuilds every stage whose inputs changed, up to the GDS and the
-hand-off views, and then runs the whole `signoff run` (both modes, SS, TT and
-FF) beside the project's own checks: the scan shift simulation through every
-chain, the four-state reset check, the Vt mix, the floorplan rules on the
-final database, utilization, the register file's read-port slack, the
-integration checks of the views, clock insertion and skew, and both groups of
-bad-input cases. From an empty build, r11 took 100 minutes up to the views
-on a 15-core machine (17 minutes up to global route, 42 of detailed routing at
-12 threads, 37 of ECO), then 24 minutes of sign-off with the project's checks
-beside it. The same run took about five hours on the machine before.
+hand-off views of release 1.0 and then of the 1.1 ECO on its final database,
+and runs `signoff run` on both configurations, one after the other (both
+modes, SS, TT and FF), beside the project's own checks of both: the scan shift
+simulation through every chain, the four-state reset check, the Vt mix, the
+floorplan rules on the final database, utilization, the register file's
+read-port slack, the integration checks of the views, clock insertion and
+skew, and both groups of bad-input cases. From an empty build, r13 took 110
+minutes up to release 1.0's views on a 15-core machine (49 minutes of
+detailed routing and 33 of ECO at 12 threads) and 27 minutes of sign-off
+beside the project's checks, 2 h 17 min in all. The 1.1 ECO on that database
+took 33 minutes to its views, and its sign-off 15 (8 jobs; 25 at the 4 jobs of the make target) minutes.
 `make signoff RECORD=1` also renews `runs/signoff.csv`.
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `grt`,
 `route`, `eco`, `final` and `views`, one database per stage under
-`build/crabapple_psm/`. A stage reruns when the content of its inputs changes:
+`build/crabapple_psm/`, and for release 1.1 `make edge-flag-source` (the
+patched copy), `edge-flag-synth`, `edge-flag-eco`, `edge-flag-final` and
+`edge-flag-views` under `build/edge_flag/`, with `edge-flag-*` targets for
+its checks. A stage reruns when the content of its inputs changes:
 its script, every flow file that the script sources, and the previous stage.
 The ECO stage repairs what the extracted route still misses and routes only
 what it changed; with nothing to repair it saves the routed database as it is.
