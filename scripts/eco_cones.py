@@ -74,13 +74,58 @@ def liberty_functions(folder):
     return functions
 
 
+# EVALUATION
+# Every net is computed from its driver's Liberty function, on integers used as bit vectors, back
+# to the leaves, whose values leaf_value gives. Where support is a dict, it gets the leaves that
+# each net reads.
+def evaluate(module, driver, functions, starts, leaf_value, mask, support=None):
+    cells = module["cells"]
+    value = {}
+    for start in starts:
+        stack = [start]
+        while stack:
+            bit = stack[-1]
+            if bit in value:
+                stack.pop()
+                continue
+            leaf = leaf_name(module, driver, bit)
+            if leaf is not None:
+                constant = leaf.startswith("const")
+                if constant:
+                    value[bit] = mask if leaf.endswith("1") else 0
+                else:
+                    value[bit] = leaf_value(leaf)
+                if support is not None:
+                    support[bit] = frozenset() if constant else frozenset([leaf])
+                stack.pop()
+                continue
+            _, name, pin = driver[bit]
+            cell = cells[name]
+            inputs = {input_pin: bits[0] for input_pin, bits in cell["connections"].items()
+                      if cell["port_directions"].get(input_pin) == "input"}
+            waiting = [input_bit for input_bit in inputs.values() if input_bit not in value]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            text = functions.get((cell["type"], pin))
+            if text is None:
+                sys.exit(f"eco_cones: no Liberty function for {cell['type']} pin {pin}")
+            if text.strip() in ("0", "1"):
+                value[bit] = mask if text.strip() == "1" else 0
+            else:
+                names = {input_pin: value[input_bit] for input_pin, input_bit in inputs.items()}
+                value[bit] = eval(text, {"__builtins__": {}}, names) & mask
+            if support is not None:
+                support[bit] = frozenset().union(*(support[input_bit] for input_bit in inputs.values()))
+            stack.pop()
+    return value
+
+
 # TRUTH TABLES
 # Each leaf of the support takes the column of one variable of the full table, so that one pass
 # over the cone gives the function on every value of its support.
 def truth_table(module, driver, functions, bit, leaves):
-    cells = module["cells"]
     width = 1 << len(leaves)
-    mask = (1 << width) - 1
     column = {}
     for index, leaf in enumerate(leaves):
         pattern = 0
@@ -88,37 +133,7 @@ def truth_table(module, driver, functions, bit, leaves):
             if row >> index & 1:
                 pattern |= 1 << row
         column[leaf] = pattern
-    value = {}
-    stack = [bit]
-    while stack:
-        current = stack[-1]
-        if current in value:
-            stack.pop()
-            continue
-        leaf = leaf_name(module, driver, current)
-        if leaf is not None:
-            if leaf.startswith("const"):
-                value[current] = mask if leaf.endswith("1") else 0
-            else:
-                value[current] = column[leaf]
-            stack.pop()
-            continue
-        _, name, pin = driver[current]
-        cell = cells[name]
-        inputs = {input_pin: bits[0] for input_pin, bits in cell["connections"].items()
-                  if cell["port_directions"].get(input_pin) == "input"}
-        waiting = [input_bit for input_bit in inputs.values() if input_bit not in value]
-        if waiting:
-            stack.extend(waiting)
-            continue
-        text = functions[(cell["type"], pin)].strip()
-        if text in ("0", "1"):
-            value[current] = mask if text == "1" else 0
-        else:
-            names = {input_pin: value[input_bit] for input_pin, input_bit in inputs.items()}
-            value[current] = eval(text, {"__builtins__": {}}, names) & mask
-        stack.pop()
-    return value[bit]
+    return evaluate(module, driver, functions, [bit], column.__getitem__, (1 << width) - 1)[bit]
 
 
 # RANDOM SIMULATION
@@ -142,46 +157,14 @@ def leaf_name(module, driver, bit):
     return None
 
 
+def random_value(leaf):
+    seed = int(hashlib.sha256(leaf.encode()).hexdigest(), 16)
+    return random.Random(seed).getrandbits(WIDTH)
+
+
 def simulate(module, driver, functions):
-    cells = module["cells"]
-    value = {}
     support = {}
-    for start in list(driver):
-        stack = [start]
-        while stack:
-            bit = stack[-1]
-            if bit in value:
-                stack.pop()
-                continue
-            leaf = leaf_name(module, driver, bit)
-            if leaf is not None:
-                if leaf.startswith("const"):
-                    value[bit] = MASK if leaf.endswith("1") else 0
-                    support[bit] = frozenset()
-                else:
-                    seed = int(hashlib.sha256(leaf.encode()).hexdigest(), 16)
-                    value[bit] = random.Random(seed).getrandbits(WIDTH)
-                    support[bit] = frozenset([leaf])
-                stack.pop()
-                continue
-            _, name, pin = driver[bit]
-            cell = cells[name]
-            inputs = {input_pin: bits[0] for input_pin, bits in cell["connections"].items()
-                      if cell["port_directions"].get(input_pin) == "input"}
-            waiting = [input_bit for input_bit in inputs.values() if input_bit not in value]
-            if waiting:
-                stack.extend(waiting)
-                continue
-            text = functions.get((cell["type"], pin))
-            if text is None:
-                sys.exit(f"eco_cones: no Liberty function for {cell['type']} pin {pin}")
-            if text.strip() in ("0", "1"):
-                value[bit] = MASK if text.strip() == "1" else 0
-            else:
-                names = {input_pin: value[input_bit] for input_pin, input_bit in inputs.items()}
-                value[bit] = eval(text, {"__builtins__": {}}, names) & MASK
-            support[bit] = frozenset().union(*(support[input_bit] for input_bit in inputs.values()))
-            stack.pop()
+    value = evaluate(module, driver, functions, list(driver), random_value, MASK, support)
     return value, support
 
 
@@ -225,12 +208,14 @@ def main():
         support = new_support.get(bit, frozenset())
         if len(support) > 16:
             return None
+        leaves = sorted(support)
+        table = None
         for name, pin, old_bit in old_nets.get(new_value.get(bit), []):
             if old_support[old_bit] != support:
                 continue
-            leaves = sorted(support)
-            if (truth_table(module, driver, functions, bit, leaves)
-                    == truth_table(old_module, old_driver, functions, old_bit, leaves)):
+            if table is None:
+                table = truth_table(module, driver, functions, bit, leaves)
+            if table == truth_table(old_module, old_driver, functions, old_bit, leaves):
                 return name, pin
         return None
 
