@@ -1,5 +1,6 @@
 source flow/lib/timing.tcl
 source flow/lib/stage.tcl
+source scripts/clock_session.tcl
 
 set design crabapple_psm
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/$design/cts/$design.odb"}]
@@ -17,39 +18,7 @@ foreach file [list $database $sdc_file] {
 }
 
 # SLOW CORNER ONLY
-# One corner per session, so that no arrival mixes corners.
-suppress_message STA 1212
-suppress_message STA 1140
-foreach file [concat [liberty_files SS {LVT SLVT}] [macro_liberty_files]] {
-  read_liberty $file
-}
-read_db $database
-set_parasitics_rc
-set ::clock_tree_built 1
-read_constraints $sdc_file
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
-} else {
-  estimate_parasitics -placement
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# ARRIVALS
-# A clock pin's latency is taken midway between its early and late rising arrival, so the 5%
-# derates of the constraints cancel, as in the port budgets.
-proc clock_latency {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set total 0.0
-  foreach side {min max} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-    if {$path eq "NULL"} {
-      return ""
-    }
-    set total [expr {$total + [$path arrival]}]
-  }
-  return [expr {1e12 * $total / 2}]
-}
+open_clock_session $database $sdc_file SS
 
 proc statistics {values} {
   set sorted [lsort -real $values]
