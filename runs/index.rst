@@ -219,6 +219,15 @@ ideal and wires are estimated from placement.
      - 0
      - 0 router, deck passes
      - 52.6% (cells 7,516 um2, signoff), 2,051 hold buffers
+   * - r17
+     - 4af1b94
+     - trials on r16's databases of 1.2 up to global route (none routed); a from-empty ``make signoff`` of the three releases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 811 hold buffers at global route with the kit's delay cells (trial)
 
 Records:
 
@@ -238,3 +247,4 @@ Records:
 * `r14-edge-flag-eco.rst`
 * `r15-low-power.rst`
 * `r16-release-1.2.rst`
+* `r17-signoff-from-empty.rst`

@@ -199,8 +199,16 @@ Open, each in `signoff/pending` with its cause:
   delayed whole clock gates and their leaves, and its hold repair ran on
   placement estimates of those nets; the global route stage made 389 clock
   drivers stronger and did not balance the leaves again (run record r16).
-  The fix to try next is to limit the ECO's clock slew repair to leaf nets,
-  make an upper tree driver stronger instead, and balance after the sizing.
+  Run r17 broke the arrivals down by stage and tried fixes on 1.2's databases
+  without routing them (run record r17). The ECO's buffers put 1,062
+  registers behind an extra stage, the latest of the block; splitting each
+  such net onto a copy of its driver met the same slew bound with the spread
+  unchanged (64.3 ps against 94.3 ps with the buffers, on r16's route). The
+  kit's hold delay cells halved the hold buffers of the tree and global route
+  stages (811 against 1,625), with the same timing. The late end of the
+  spread sits in the gate stage and the upper tree's last level, whose nets
+  reach gate clock pins at up to 150 ps of slew at the tree stage; the tree
+  builder's sink clustering took that to 75 ps. None of these is in 1.2 yet.
 
 Weaknesses known, not yet mended:
 - No `make signoff` from an empty build at one commit has built and signed
