@@ -15,6 +15,10 @@ It is the database of run r16 at commit 8d8cc1f, built by
 ``make low-power-views`` on release 1.1's final database as ``make signoff``
 rebuilt it from an empty build in the same run. ``frozen`` against release 1.1
 passes.
+Run r17's ``make signoff`` from an empty build at commit 4af1b94 built 1.0,
+1.1 and 1.2 again and made every recorded figure of 1.2 again; its sign-off
+there ended SIGNOFF OPEN on mutants, slack and clocks, with its misses the
+rows of ``signoff/pending``.
 
 The LEF is release 1.0's, byte for byte (``views/crabapple_psm.lef``). The SS
 and FF Liberty of 1.2 are ``views/crabapple_psm_low_power_SS.lib`` and

@@ -221,12 +221,12 @@ ideal and wires are estimated from placement.
      - 52.6% (cells 7,516 um2, signoff), 2,051 hold buffers
    * - r17
      - 4af1b94
-     - trials on r16's databases of 1.2 up to global route (none routed); a from-empty ``make signoff`` of the three releases
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - ``make signoff`` of the three releases from an empty build (5 h 35 min, every recorded figure again; 1.0, 1.1 and 1.2 SIGNOFF OPEN); trials on 1.2's databases up to global route (none routed)
+     - +7.7 (signoff, 1.2)
+     - 0
+     - -24.6 (FF, signoff, 1.2)
+     - 0
+     - 0 router, deck passes
      - 811 hold buffers at global route with the kit's delay cells (trial)
 
 Records:

@@ -5,12 +5,72 @@ r17: the three releases from an empty build, and trials on 1.2's tree
 The three releases from an empty build
 ======================================
 
-``make signoff RECORD=1`` was started from an empty build in a clean clone of
-commit 4af1b94 with the lock beside it, on a 15-core machine at the pinned
-thread counts. An earlier start of the same run at commit 2549a0e, whose
-stages are those of 4af1b94, was cut off in 1.1's ECO stage when its machine
-was replaced; the times it measured up to there are below with the new run's.
-The run's result is not in this record yet.
+``make signoff RECORD=1`` ran from an empty build in a clean clone of commit
+4af1b94 with the lock beside it, on a 15-core machine at the pinned thread
+counts (route and ECO 12 threads, other stages 8). The three sign-offs and
+the project's checks of each ran in the run, as the make target lays them
+out: 1.0 and then 1.1 are built one after the other; then 1.0's and 1.1's
+sign-offs run one after the other in one lane, their project checks in a
+second, and 1.2's build and sign-off in a third; 1.2's checks follow. The
+scratch trials of this record ran beside it at 3 threads. An earlier start
+of the same run at commit 2549a0e, whose stages are those of 4af1b94, was cut
+off in 1.1's ECO stage when its machine was replaced, and is not counted
+here.
+
+.. list-table:: Times from the empty build (run r17, 15 cores, pinned thread counts)
+   :header-rows: 1
+
+   * - step
+     - time
+     - at
+   * - 1.0 up to its views (place 6 min, tree 8, global route 5, route 49, ECO 31)
+     - 1 h 45 min
+     - 1 h 45 min
+   * - 1.1 up to its views (ECO 24 min)
+     - 30 min
+     - 2 h 15 min
+   * - sign-off of 1.0, then of 1.1 (beside the project's checks of both)
+     - 24 min and 26 min
+     - 3 h 5 min
+   * - 1.2 up to its views (tree 5 min, global route 6, route 90, ECO 64)
+     - 2 h 50 min
+     - 5 h 5 min
+   * - sign-off of 1.2
+     - 24 min
+     - 5 h 29 min
+   * - the project's checks of 1.2, after the lanes
+     - 6 min
+     - 5 h 35 min
+
+The whole run took 5 h 35 min on 15 cores, over the four hours it should take. The
+lane of 1.2 starts only when 1.1's views are written, and its route (90 min)
+and ECO (64 min) take longer than 1.0's (49 and 31 min); from there to the end
+1.2 alone sets the time.
+
+The three sign-offs printed::
+
+    SIGNOFF OPEN crabapple_psm (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF OPEN crabapple_psm_edge_flag (not signed off): 28 passed; open: mutants, goals; not applicable: antenna, levels, faults, record
+    SIGNOFF OPEN crabapple_psm_low_power (not signed off): 27 passed; open: mutants, slack, clocks; not applicable: antenna, levels, faults, record
+
+Each ``--record`` renewed its release's row of ``runs/signoff.csv``, and the
+file came out byte for byte as committed: every recorded figure of 1.0
+(r13), 1.1 (r14) and 1.2 (r16) was made again, among them setup at SS
++38.1, +6.6 and +7.7 ps, hold at FF +3.7, +3.7 and -24.6 ps, and
+``power_mw`` 64.944, 64.967 and 59.101. What is open in each verdict is a
+row of ``signoff/pending``; 1.2's fails on hold at FF and TT (437 and 66
+endpoints) and on clock slew at TT (63.2 ps on 3 pins), as in r16. The 1.2
+stages printed r16's lines along the way (tree stage 243.2 to 301.0 ps with
+1,147 hold buffers, 478 at global route, 26 clock slew buffers and 426 hold
+buffers in the ECO, whose first route pass met 1,470 markers).
+
+The make target ended with ``26 passed, 4 failed``. The four misses are the
+project's clock report of each release (1.2: 216.4 to 304.7 ps at the
+flops, skew 88.4 ps) and 1.2's hold buffer count (2,051 against 1,000), each
+listed in ``signoff/pending``. Every other check passed: scan shift, Vt mix,
+floorplan rules, register-file ports and the views checks of each release,
+reset and utilization of 1.0 and 1.1 (whose RTL and netlist 1.2 keeps), the
+fault checks of 1.0 and the ECO marker check of 1.2.
 
 Where release 1.2's clock spread comes from
 ===========================================
@@ -106,12 +166,26 @@ read at 63.2 ps at TT (``u_search.u_rf.g_entry[3].entry_q[123]``) reads
 ECO's extraction had put it under 55 ps. Neither repair was routed in this
 run.
 
+The same split at a bound of 45 ps, run on the from-empty run's route of 1.2
+(below), which equals r16's in its timing and clock figures as extracted,
+copied 105 drivers, then 19, then 2 (126 cells, 325 nets changed), and
+gave::
+
+    timing after clock slew repair (split): setup WNS 37.1 ps TNS 0.0 ps at SS, hold WNS -14.5 ps TNS -546.4 ps at FF
+    clock clk at SS: 10070 registers, insertion 214.2 to 289.9 ps (mean 243.6), skew 75.7 ps
+    clock clk at FF: 10070 registers, insertion 142.4 to 194.0 ps (mean 165.5), skew 51.7 ps
+    register clock pins over 45 ps at SS: 0, worst 45.0 ps at u_search.u_rf.g_entry[3].entry_q[76]$_DFF_P_/CLK
+
+At the tighter bound the split halves arrive early and the spread widens by
+11 ps, so a split there wants the leaves balanced again after it.
+
 Tree stage trials
 =================
 
-Both run the tree stage of 1.2 (and the first also its global route stage) in
-a scratch build at 3 threads from r16's database of 1.1, with a patch that is
-committed beside this record. The stages' results at 3 threads equal those of
+Each trial runs the tree stage of 1.2, and most also its global route stage,
+in a scratch build at 3 threads from r16's database of 1.1 (the last from the
+from-empty run's, whose sign-off figures equal r16's), with a patch committed beside
+this record. The stages' results at 3 threads equal those of
 r16's tree stage wherever the patch changes nothing, as the figures ahead of
 the hold repair show.
 
@@ -192,8 +266,23 @@ below it over a wider spread (170.5 to 201.9 ps between its 5% and 95%
 points, against 180.6 to 197.8).
 
 ``runs/r17/tree_clustering_grt_split_trial.patch`` joins the clustering trial
-above with the split at global route. Its run was cut off with the machine,
-and it has no result in this record.
+above with the split at global route. Its first run was cut off with the
+machine; it ran again, at 3 threads from the from-empty run's database of 1.1
+(below), whose tree stage gave the clustering trial's figures again. On the
+global route database, with placement estimates::
+
+    clock split: 237 drivers copied, then 13, then 2
+    timing after global route: setup WNS -22.4 ps TNS -74.7 ps at SS, hold WNS -13.6 ps TNS -311.5 ps at FF
+    [INFO RSZ-0032] Inserted 132 hold buffers.
+    timing grt: setup WNS -6.1 ps TNS -6.1 ps at SS, hold WNS 3.0 ps TNS 0.0 ps at FF
+    clk      flops             10070    227.0    254.6    299.4     72.4      (scripts/clock_report.tcl)
+    clk      SRAM clock pins       7    182.9    199.1    207.7     24.8
+
+The tree and global route stages put in 691 hold buffers (559 and 132),
+against 701 for the split without clustering and 1,625 in r16. The spread
+at global route is 72.4 ps against 67.3 without clustering: the shorter
+upper-tree nets did not narrow it, since the split halves and the leaves
+are not balanced after the split.
 
 What the trials point to
 ========================

@@ -49,6 +49,11 @@ unit they belong to.
   after. The project's clock report and hold buffer count miss too (skew
   88.4 ps, 2,051 hold buffers).
 
+All three rebuild from an empty build with one `make signoff` (run r17,
+commit 4af1b94, 5 h 35 min on 15 cores): SIGNOFF OPEN for 1.0 on mutants,
+for 1.1 on mutants and goals, for 1.2 on mutants, slack and clocks, each open
+item a row of `signoff/pending`, with the same figures as the runs above.
+
 Release 1.0's RTL is frozen at commit a248ca1 with the outline and pins, and
 `make` still rebuilds it unchanged.
 
@@ -62,8 +67,9 @@ and the project's `edge-flag-*` checks on the database that commit d2757ef
 builds (the same flow as 17841b7, whose later commits change views, records
 and documents only). Release 1.2's is run r16: its `signoff run --release`
 at commit 8d8cc1f and the project's `low-power-*` checks on the same build.
-Run r16 also rebuilt 1.0 and 1.1 from an empty build with `make signoff` and
-gave the figures of r13 and r14 again. Rows marked (own) come from the
+Run r17's `make signoff RECORD=1` from an empty build at commit 4af1b94
+rebuilt and signed off all three releases and made every figure of r13, r14
+and r16 again (`runs/signoff.csv` came out unchanged). Rows marked (own) come from the
 project's scripts.
 
 | target (the specification's) | release 1.0, r13 | release 1.1, r14 | release 1.2, r16 |
@@ -211,11 +217,10 @@ Open, each in `signoff/pending` with its cause:
   builder's sink clustering took that to 75 ps. None of these is in 1.2 yet.
 
 Weaknesses known, not yet mended:
-- No `make signoff` from an empty build at one commit has built and signed
-  off all three releases. Run r16 ran it at 9fa723f for 1.0 and 1.1 (3 h 18 min
-  with their sign-offs); its lane of 1.2 failed at global route, and 1.2 was
-  built at later commits by `make low-power-views` on the same build (2 h 33 min
-  after the tree stage), beyond the four hours that the whole run should take.
+- `make signoff` from an empty build takes 5 h 35 min on 15 cores (run r17
+  at commit 4af1b94), over the four hours that it should take. 1.2's lane
+  starts when 1.1's views are written, at 2 h 15 min, and its route takes
+  90 min and its ECO 64 min, against 49 and 31 min for 1.0's.
 
 - Release 1.0's ECO stage still meets the router's markers far from its change
   when it is rebuilt (2,131 in r13), since its route is frozen. Its DRC-mode
