@@ -1,6 +1,6 @@
-====================================================================
+=====================================================================
 r17: the three releases from an empty build, and trials on 1.2's tree
-====================================================================
+=====================================================================
 
 The three releases from an empty build
 ======================================
@@ -11,8 +11,10 @@ counts (route and ECO 12 threads, other stages 8). The three sign-offs and
 the project's checks of each ran in the run, as the make target lays them
 out: 1.0 and then 1.1 are built one after the other; then 1.0's and 1.1's
 sign-offs run one after the other in one lane, their project checks in a
-second, and 1.2's build and sign-off in a third; 1.2's checks follow. The
-scratch trials of this record ran beside it at 3 threads. An earlier start
+second, and 1.2's build and sign-off in a third; 1.2's checks follow. Two
+of this record's trials ran beside it at 3 threads (the split at 45 ps and
+the clustering trial with the split); the others ran beside the earlier
+start. An earlier start
 of the same run at commit 2549a0e, whose stages are those of 4af1b94, was cut
 off in 1.1's ECO stage when its machine was replaced, and is not counted
 here.
@@ -167,7 +169,7 @@ ECO's extraction had put it under 55 ps. Neither repair was routed in this
 run.
 
 The same split at a bound of 45 ps, run on the from-empty run's route of 1.2
-(below), which equals r16's in its timing and clock figures as extracted,
+(above), which equals r16's in its timing and clock figures as extracted,
 copied 105 drivers, then 19, then 2 (126 cells, 325 nets changed), and
 gave::
 
@@ -268,14 +270,15 @@ points, against 180.6 to 197.8).
 ``runs/r17/tree_clustering_grt_split_trial.patch`` joins the clustering trial
 above with the split at global route. Its first run was cut off with the
 machine; it ran again, at 3 threads from the from-empty run's database of 1.1
-(below), whose tree stage gave the clustering trial's figures again. On the
-global route database, with placement estimates::
+(above), whose tree stage gave the clustering trial's figures again. On the
+global route database, with placement estimates (the last two lines by
+``scripts/clock_report.tcl``)::
 
     clock split: 237 drivers copied, then 13, then 2
     timing after global route: setup WNS -22.4 ps TNS -74.7 ps at SS, hold WNS -13.6 ps TNS -311.5 ps at FF
     [INFO RSZ-0032] Inserted 132 hold buffers.
     timing grt: setup WNS -6.1 ps TNS -6.1 ps at SS, hold WNS 3.0 ps TNS 0.0 ps at FF
-    clk      flops             10070    227.0    254.6    299.4     72.4      (scripts/clock_report.tcl)
+    clk      flops             10070    227.0    254.6    299.4     72.4
     clk      SRAM clock pins       7    182.9    199.1    207.7     24.8
 
 The tree and global route stages put in 691 hold buffers (559 and 132),
