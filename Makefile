@@ -30,7 +30,7 @@ export NETLIST
 export SDC
 
 .PHONY: all synth floorplan pdn place stitch cts grt route eco final views bench reset-check early check cases ci signoff \
-	signoff-run scan-check clock-report vt-mix rf-port-slack check-final views-check \
+	signoff-run low-power-signoff scan-check clock-report vt-mix rf-port-slack check-final views-check \
 	check-faults-early check-faults-final picture utilization clean
 
 all: final
@@ -218,10 +218,11 @@ ci:
 # SIGN-OFF
 # Rebuilds whatever changed up to GDS and the hand-off views of release 1.0 and of the 1.1 ECO on its
 # database, then runs the sign-off command on both, one after the other, in one lane and the
-# project's own checks of both in another beside it. Release 1.2 is built from 1.1's final database
-# and signed off in a third lane, and its own checks follow once the lanes are done. Every step runs even when an earlier one fails.
-# Each step's output is in build/signoff-logs. RECORD=1 renews runs/signoff.csv with this run's
-# figures.
+# project's own checks of both in another beside it. Release 1.3 is built from 1.1's final database
+# and signed off in a third lane, and its own checks follow once the lanes are done. Release 1.2 is
+# left out: the target low-power-signoff rebuilds and signs it off. Every step runs even when an
+# earlier one fails. Each step's output is in build/signoff-logs. RECORD=1 renews runs/signoff.csv
+# with this run's figures.
 OWN_CHECKS := scan-check reset-check vt-mix check-final utilization rf-port-slack views-check clock-report \
 	check-faults-early check-faults-final
 EDGE_FLAG_CHECKS := edge-flag-scan-check edge-flag-reset-check edge-flag-vt-mix edge-flag-check-final \
@@ -232,20 +233,38 @@ signoff: views edge-flag-views
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; \
 	$(call lane_function,signoff,$(SIGNOFF_LOGS),0); \
 	lane signoff-run edge-flag-signoff-run > $(SIGNOFF_LOGS)/signoff.lane & \
-	lane low-power-views low-power-signoff-run > $(SIGNOFF_LOGS)/low-power.lane & \
+	lane balanced-views balanced-signoff-run > $(SIGNOFF_LOGS)/balanced.lane & \
 	lane $(OWN_CHECKS) $(EDGE_FLAG_CHECKS) > $(SIGNOFF_LOGS)/own.lane; \
 	wait; \
-	if grep -q 'low-power-views FAILED' $(SIGNOFF_LOGS)/low-power.lane; then \
-	  for step in $(LOW_POWER_CHECKS); do echo "signoff: $$step FAILED, not run after a failed build"; done \
-	    > $(SIGNOFF_LOGS)/low-power-checks.lane; \
+	if grep -q 'balanced-views FAILED' $(SIGNOFF_LOGS)/balanced.lane; then \
+	  for step in $(BALANCED_CHECKS); do echo "signoff: $$step FAILED, not run after a failed build"; done \
+	    > $(SIGNOFF_LOGS)/balanced-checks.lane; \
 	else \
-	  lane $(LOW_POWER_CHECKS) > $(SIGNOFF_LOGS)/low-power-checks.lane; \
+	  lane $(BALANCED_CHECKS) > $(SIGNOFF_LOGS)/balanced-checks.lane; \
 	fi; \
 	tail -n 3 $(SIGNOFF_LOGS)/signoff-run.log $(SIGNOFF_LOGS)/edge-flag-signoff-run.log \
-	  $(SIGNOFF_LOGS)/low-power-signoff-run.log; \
+	  $(SIGNOFF_LOGS)/balanced-signoff-run.log; \
 	cat $(SIGNOFF_LOGS)/*.lane; \
 	$(call lane_tally,signoff,$(SIGNOFF_LOGS),signoff-run edge-flag-signoff-run $(OWN_CHECKS) $(EDGE_FLAG_CHECKS) \
-	  low-power-views low-power-signoff-run $(LOW_POWER_CHECKS))
+	  balanced-views balanced-signoff-run $(BALANCED_CHECKS))
+
+# Release 1.2 on its own: its build from 1.1's final database, its sign-off and its checks. Output in
+# build/signoff-logs-low-power.
+LOW_POWER_LOGS := build/signoff-logs-low-power
+
+low-power-signoff: edge-flag-views
+	@mkdir -p $(LOW_POWER_LOGS); rm -f $(LOW_POWER_LOGS)/*; \
+	$(call lane_function,signoff,$(LOW_POWER_LOGS),0); \
+	lane low-power-views low-power-signoff-run > $(LOW_POWER_LOGS)/low-power.lane; \
+	if grep -q 'low-power-views FAILED' $(LOW_POWER_LOGS)/low-power.lane; then \
+	  for step in $(LOW_POWER_CHECKS); do echo "signoff: $$step FAILED, not run after a failed build"; done \
+	    > $(LOW_POWER_LOGS)/low-power-checks.lane; \
+	else \
+	  lane $(LOW_POWER_CHECKS) > $(LOW_POWER_LOGS)/low-power-checks.lane; \
+	fi; \
+	tail -n 3 $(LOW_POWER_LOGS)/low-power-signoff-run.log; \
+	cat $(LOW_POWER_LOGS)/*.lane; \
+	$(call lane_tally,signoff,$(LOW_POWER_LOGS),low-power-views low-power-signoff-run $(LOW_POWER_CHECKS))
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 4 $(if $(RECORD),--record)
@@ -443,3 +462,122 @@ low-power-eco-markers: low-power-eco
 	DATABASE=$(LOW_POWER)/eco/$(DESIGN).odb OUT=$(LOW_POWER)/eco_markers/eco.tsv $(OPENROAD) scripts/eco_markers_dump.tcl
 	$(PYTHON_EXE) scripts/eco_markers.py $(LOW_POWER)/eco_markers/route.tsv $(LOW_POWER)/eco_markers/eco.tsv \
 	  $(LOW_POWER)/eco/drc.rpt-0.rpt
+
+# RELEASE 1.3: BALANCED CLOCK
+# The clock tree and hold repair of release 1.2 built again on release 1.1's placement, with the gate
+# stage and the leaves balanced together and once more on global-route wires, after which no stage
+# changes the clock network. Every stage runs in build/balanced from release 1.1's final database,
+# with its function and sources. The route and final stages are the shared ones.
+BALANCED := build/balanced
+BALANCED_CONFIG := signoff/$(DESIGN)_balanced.toml
+
+.PHONY: balanced-cts balanced-grt balanced-route balanced-eco balanced-final balanced-views \
+	balanced-signoff-run balanced-scan-check balanced-vt-mix balanced-check-final balanced-rf-port-slack \
+	balanced-views-check balanced-clock-report balanced-hold-buffers balanced-eco-markers balanced-clock-stages balanced-estimates \
+	balanced-clock-frozen
+
+balanced-cts: edge-flag-final
+	$(call run_stage_in,$(BALANCED)/cts,balanced-cts,$(BALANCED)/cts/$(DESIGN).odb,\
+	  $(call stage_inputs,balanced_cts) scripts/rf_port_slack.tcl $(SDC) $(EDGE_FLAG)/final/inputs.sha256,\
+	  env BUILD_DIR=$(BALANCED) START_DIR=$(EDGE_FLAG) $(OPENROAD) flow/$(DESIGN)/balanced_cts.tcl)
+
+balanced-grt: balanced-cts
+	$(call run_stage_in,$(BALANCED)/grt,balanced-grt,$(BALANCED)/grt/$(DESIGN).odb,\
+	  $(call stage_inputs,balanced_grt) $(SDC) $(BALANCED)/cts/inputs.sha256,\
+	  env BUILD_DIR=$(BALANCED) $(OPENROAD) flow/$(DESIGN)/balanced_grt.tcl)
+
+balanced-route: balanced-grt
+	$(call run_stage_in,$(BALANCED)/route,balanced-route,$(BALANCED)/route/$(DESIGN).odb,\
+	  $(call stage_inputs,route) $(SDC) $(BALANCED)/grt/inputs.sha256,\
+	  env BUILD_DIR=$(BALANCED) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/route.tcl)
+
+balanced-eco: balanced-route
+	$(call run_stage_in,$(BALANCED)/eco,balanced-eco,$(BALANCED)/eco/$(DESIGN).odb,\
+	  $(call stage_inputs,balanced_eco) $(SDC) $(BALANCED)/route/inputs.sha256,\
+	  env BUILD_DIR=$(BALANCED) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/balanced_eco.tcl)
+
+balanced-final: balanced-eco
+	$(call run_stage_in,$(BALANCED)/final,balanced-final,$(BALANCED)/final/$(DESIGN).gds,\
+	  $(call stage_inputs,final) scripts/rf_port_slack.tcl scripts/routed_picture.py $(SDC) \
+	    $(BALANCED)/eco/inputs.sha256,\
+	  env BUILD_DIR=$(BALANCED) $(OPENROAD) flow/$(DESIGN)/final.tcl)
+
+balanced-views: balanced-final
+	$(call run_stage_in,$(BALANCED)/views,balanced-views,$(BALANCED)/views/$(DESIGN)_FF.lib,\
+	  $(call stage_inputs,views) scripts/write_netlist.tcl constraints/$(DESIGN)_shift.sdc $(SDC) \
+	    $(BALANCED)/final/inputs.sha256,\
+	  env BUILD_DIR=$(BALANCED) bash -c "CORNER=SS $(OPENROAD) flow/$(DESIGN)/views.tcl && CORNER=FF $(OPENROAD) flow/$(DESIGN)/views.tcl")
+
+# CHECKS OF RELEASE 1.3
+# The function and sources are release 1.1's, so 1.1's reset check and utilization stand for 1.3 too.
+BALANCED_CHECKS := balanced-scan-check balanced-vt-mix balanced-check-final balanced-rf-port-slack \
+	balanced-views-check balanced-clock-report balanced-hold-buffers balanced-eco-markers balanced-clock-frozen
+
+balanced-signoff-run: balanced-views
+	signoff run $(BALANCED_CONFIG) -D build=$(BALANCED) -D start=$(EDGE_FLAG) -D source=$(EDGE_FLAG_SOURCE) -j 4 $(if $(RECORD),--record)
+
+balanced-scan-check: balanced-final
+	bash scripts/scan_shift_check.sh $(BALANCED)/final/$(DESIGN).odb $(BALANCED)/cts/scan_chains.txt $(BALANCED)/scan_shift
+
+balanced-vt-mix: balanced-final
+	DATABASE=$(BALANCED)/final/$(DESIGN).odb $(OPENROAD) scripts/vt_mix.tcl
+
+balanced-check-final: balanced-final
+	BUILD_DIR=$(BALANCED) DATABASE=$(BALANCED)/final/$(DESIGN).odb \
+	  FLOORPLAN_DATABASE=$(BUILD)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
+
+balanced-rf-port-slack: balanced-final
+	DATABASE=$(BALANCED)/final/$(DESIGN).odb SPEF=$(BALANCED)/final/$(DESIGN).spef CLOCK_TREE_BUILT=1 \
+	  bash scripts/rf_port_check.sh
+
+balanced-views-check: balanced-views
+	bash scripts/check_views.sh $(BALANCED)
+
+balanced-clock-report: balanced-final
+	DATABASE=$(BALANCED)/final/$(DESIGN).odb SPEF=$(BALANCED)/final/$(DESIGN).spef $(OPENROAD) scripts/clock_report.tcl
+
+balanced-hold-buffers: balanced-final
+	DATABASE=$(BALANCED)/final/$(DESIGN).odb LIMIT=1000 $(OPENROAD) scripts/hold_buffers.tcl
+
+balanced-eco-markers: balanced-eco
+	@mkdir -p $(BALANCED)/eco_markers
+	DATABASE=$(BALANCED)/route/$(DESIGN).odb OUT=$(BALANCED)/eco_markers/route.tsv $(OPENROAD) scripts/eco_markers_dump.tcl
+	DATABASE=$(BALANCED)/eco/$(DESIGN).odb OUT=$(BALANCED)/eco_markers/eco.tsv $(OPENROAD) scripts/eco_markers_dump.tcl
+	$(PYTHON_EXE) scripts/eco_markers.py $(BALANCED)/eco_markers/route.tsv $(BALANCED)/eco_markers/eco.tsv \
+	  $(BALANCED)/eco/drc.rpt-0.rpt
+
+# The stage breakdown of the clock arrivals at SS on the final database, for the run record.
+balanced-clock-stages: balanced-final
+	DATABASE=$(BALANCED)/final/$(DESIGN).odb SPEF=$(BALANCED)/final/$(DESIGN).spef CORNER=SS \
+	  OUT=$(BALANCED)/clock_stages_SS.tsv $(OPENROAD) scripts/clock_stages.tcl
+	$(PYTHON_EXE) scripts/clock_stages.py $(BALANCED)/clock_stages_SS.tsv
+
+# The clock network after the global route stage's repair, after the ECO and in the final database,
+# each set against the snapshot written after the last balance.
+balanced-clock-frozen: balanced-final
+	@mkdir -p $(BALANCED)/clock_frozen
+	for stage in grt eco final; do \
+	  DATABASE=$(BALANCED)/$$stage/$(DESIGN).odb REFERENCE=$(BALANCED)/grt/clock_network.txt \
+	    OUT=$(BALANCED)/clock_frozen/$$stage.txt $(OPENROAD) scripts/clock_snapshot.tcl || exit 1; \
+	done
+
+# The plan's estimates before the route, on the global route database with its global-route
+# parasitics: insertion and skew at SS, register clock pin slew at TT, hold endpoints and buffers by
+# class at FF and TT, power at TT with the default activity.
+balanced-estimates: balanced-grt
+	@mkdir -p $(BALANCED)/estimates
+	DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED)/grt/balanced.spef \
+	  $(OPENROAD) scripts/clock_report.tcl > $(BALANCED)/estimates/clock_report.txt; \
+	  [ $$? -le 1 ] && grep -q 'CLOCK REPORT \(PASS\|MISS\)' $(BALANCED)/estimates/clock_report.txt
+	for corner in SS TT; do \
+	  DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED)/grt/balanced.spef CORNER=$$corner \
+	    OUT=$(BALANCED)/estimates/clock_pin_slew_$$corner.tsv $(OPENROAD) scripts/clock_pin_slew.tcl \
+	    > $(BALANCED)/estimates/clock_pin_slew_$$corner.txt || exit 1; \
+	done
+	for corner in FF TT; do \
+	  DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED)/grt/balanced.spef CORNER=$$corner MARGIN=0 \
+	    $(OPENROAD) scripts/hold_classes.tcl > $(BALANCED)/estimates/hold_classes_$$corner.txt || exit 1; \
+	done
+	DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED)/grt/balanced.spef \
+	  $(OPENROAD) scripts/power_estimate.tcl > $(BALANCED)/estimates/power.txt
+	tail -n 12 $(BALANCED)/estimates/*.txt

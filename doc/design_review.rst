@@ -258,3 +258,112 @@ failed by up to 24.6 ps at FF (R12-5); clock slew at TT reached 63.2 ps on
 three register clock pins, a sign-off failure (R12-6); gating setup and hold
 passed, the worst setup path of the block ending at a clock gate copy's
 enable (R12-7).
+
+
+Release 1.3
+===========
+
+The clocking plan of release 1.3 changes the tree again, so a reviewer who was
+given only the requirements and the plan broke it first. The findings R13-1 to
+R13-12 came from the plan as first written. The tree stage trial on release
+1.0's placement and the tree and global route stages of run r18 answer the
+measurements that need no route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run that covers it
+   * - R13-1
+     - Both balances run at SS while a path mixes LVT and SLVT cells, which
+       scale differently from SS to FF. Release 1.2's estimate kept 53.3 ps
+       of spread at FF for 59.6 ps at SS, more than a scaled copy.
+     - high
+     - The leaves stay balanced at SS. The global route stage and the ECO
+       stage report the spread at FF, and hold is repaired at FF against the
+       clock as the ECO stage leaves it.
+     - r18 figures at FF by stage; sign-off ``slack`` at FF and TT
+   * - R13-2
+     - Hold is repaired at FF only, while sign-off also checks TT, where
+       release 1.2 failed by 12.2 ps.
+     - high
+     - No TT repair. Hold endpoints are counted at TT as well as at FF on the
+       global route database, by class.
+     - ``scripts/hold_classes.tcl`` at TT on r18; sign-off ``slack`` at TT
+   * - R13-3
+     - The input stream leaves aim 15 ps early at SS, about 10 ps at FF,
+       against misses of up to 35 ps, and an early leaf also launches early.
+     - medium
+     - No change to the offset. The input stream's hold endpoints and buffers
+       are counted apart by stage.
+     - ``scripts/hold_classes.tcl`` on r18's tree, global route and final
+       databases; sign-off ``clocks`` (port registers near the mean)
+   * - R13-4
+     - The 20% slew margin is a ratio of two maxima, not of pin pairs, and
+       leaves about 2.5 ps at TT for a pin at 50 ps.
+     - medium
+     - The bounds stand. The run record sets the flow's SS slew against
+       sign-off's TT slew pin by pin on 1.3's route.
+     - r18 run record; sign-off ``clocks``
+   * - R13-5
+     - Nothing enforces that no stage after the global route stage's balance
+       changes the clock.
+     - high
+     - Clock cells are held after that balance, and a snapshot of the clock
+       network is compared with the later databases.
+     - ``balanced-clock-frozen``, seen to fail on a changed snapshot
+   * - R13-6
+     - The hold delay cells were counted, not routed, and they are among the
+       least used cells of the kit.
+     - medium
+     - Only HB1xp67 to HB4xp67 LVT are freed, in 1.3's own stages. No
+       cell-level DRC or LVS was run ahead of the route.
+     - sign-off ``drc``, ``lvs``, ``equiv`` and ``gatesim`` on r18;
+       ``balanced-hold-buffers``
+   * - R13-7
+     - The last balance aims at corrections that go stale as leaves move, and
+       it can undo the slew bound.
+     - medium
+     - The corrections are measured anew in each of at most four rounds, and
+       the bound is checked once more on global-route wires after them.
+     - r18 global route stage log
+   * - R13-8
+     - The hold buffers may exceed 1,000: 811 at two stages in the trial
+       times 1.2's growth in the ECO stage gives about 1,024.
+     - medium
+     - Counted by class and by stage before the route.
+     - ``balanced-hold-buffers``
+   * - R13-9
+     - Sink clustering deepens the tree, which adds insertion and unshared
+       path, and nothing constrains the SRAM clock pins' lead.
+     - medium
+     - Sink clustering is dropped: on release 1.0's placement it left
+       level-2 nets at up to 134 ps and a wider spread at the gate stage.
+       Insertion and the SRAM clock pins are reported at SS and FF at the
+       tree and global route stages.
+     - ``balanced-clock-report``; r18 stage logs
+   * - R13-10
+     - Held gates without room keep a small size, and balancing then falls
+       back to a stronger leaf behind them.
+     - high
+     - A held gate smaller than an ICGx4 drives one leaf, whose buffer stands
+       beside it, and no leaf behind it grows past BUFx8.
+     - r18 tree stage log (the held gates that keep a small size)
+   * - R13-11
+     - The skew target has no budget: the input stream's 15 ps and the 3 ps
+       tolerance leave 9 ps for everything else.
+     - medium
+     - The skew is measured over every register as before, so the input
+       stream's offset counts in it.
+     - ``balanced-clock-report``
+   * - R13-12
+     - Clock power is not estimated again for the larger gate stage and the
+       SLVT swaps.
+     - low
+     - The power is estimated at TT on the global route database with the
+       default activity, set against the same estimate of release 1.1.
+     - ``scripts/power_estimate.tcl``; sign-off ``goals``

@@ -1089,3 +1089,200 @@ leaves whose gate copies sit where the upper tree arrives late (up to 303 ps)
 and the leaves of small gates near the root (243 ps). We take the tree to
 routing with that miss listed, since the power goals are the purpose of the
 release.
+
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's purpose with its clock network closed at
+sign-off. Function, outline, pins, scan chain order and the place of every
+logic cell are release 1.1's, as in release 1.2. Release 1.2 met its power
+goals and failed hold at FF and TT and clock slew at TT (run r16). Run r17
+traced the causes on 1.2's final database: the ECO stage's clock slew repair
+put 26 buffers into the tree, six of them ahead of whole clock gates, which
+made 1,062 registers the latest of the block and delayed input stream leaves
+past the hold of their pins; the global route stage made 389 clock drivers
+stronger and nothing balanced the leaves after it; an ICGx1 ahead of a large
+leaf took up to 57 ps; and the upper tree's last level had long nets. Release
+1.3 answers each by a change of the tree and of where it is balanced, not by a
+later repair.
+
+Clocking of release 1.3
+-----------------------
+
+The tree has release 1.2's levels. What changes is how the gate stage is sized,
+how the upper tree ends, where slew is bounded and where the leaves are
+balanced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 20 30
+
+   * - level
+     - cells
+     - count
+     - placement
+   * - trunk
+     - BUFx24 SLVT
+     - 1
+     - 3 um inside the ``clk`` pin, middle of the west edge
+   * - upper tree
+     - BUFx8, BUFx12f, BUFx16f SLVT, built by the tree builder over the gate
+       stage's pins, no dummy loads; last-level buffers up to BUFx24 SLVT,
+       and split where that is not enough
+     - about 50, five levels
+     - wire balanced from the root to every gate stage pin
+   * - gate stage
+     - the 96 clock gates of the RTL and their copies, all ICGx4 LVT; SLVT
+       ICGx4 where balancing makes a gate faster; BUFx6f SLVT branch buffers
+       for ungated registers; the SRAM clock pins
+     - 96 gates, about 200 copies, 8 branches, 7 SRAMs
+     - gates where release 1.1 placed them, copies and branches at the
+       centre of their loads
+   * - delay
+     - BUFx2 LVT, one to three ahead of a leaf that is early at the bottom of
+       its ladder
+     - a few dozen
+     - at the leaf buffer
+   * - leaves
+     - BUFx2 to BUFx12f LVT, BUFx8 to BUFx12f SLVT
+     - about 500
+     - centre of their registers
+   * - registers
+     - the flops of release 1.1
+     - 10,136 on ``clk`` and ``cfg_clk``
+     - unchanged
+
+* One gate cell. Every gate and gate copy is an ICGx4, also where it drives
+  a single leaf. In release 1.2 a single-leaf gate was an ICGx1, so that its
+  light load would not make it early, and leaf balancing then made its leaf
+  stronger: an ICGx1 took 18.8 ps from its input to a BUFx4 leaf's input and
+  41.3 ps (up to 57.4) to a BUFx10 SLVT leaf's (run r17). An ICGx4 took
+  medians of 26.6 to 38.1 ps ahead of the leaves of the ladder (22.7 to
+  42.4 ps in all). A single-leaf gate that comes out
+  early is slowed by its own leaf, which balancing makes weaker, or by delay
+  buffers ahead of the leaf.
+* Gate and leaf are sized together. Balancing makes a late leaf faster by a
+  notch up its ladder, but once the leaf is past the middle of its ladder,
+  or where its gate is smaller than an ICGx4, the gate is made faster first;
+  gates whose every leaf is late are made faster before any of their leaves.
+  A gate copy, a cell of 1.3, goes up the ladder ICGx2, ICGx3, ICGx4, ICGx5.
+  A gate of release 1.1 is a held cell, sized in place only: it takes ICGx4
+  where its row has room beside the held cells, keeps its size where it has
+  not, and is made faster by its SLVT twin, which has the same footprint and
+  needs no room. The stage reports each held gate that keeps a smaller size.
+* The upper tree's last level is kept short by the slew bound: a last-level
+  buffer over it is made stronger, up to BUFx24 SLVT, and past that its net
+  is cut in two, the far half on a copy of the buffer fed from the same
+  net, so that the gates stay at the same depth. On r16's route, gate clock
+  pins on six last-level nets read 64 to 107 ps of slew at SS. Sink
+  clustering in the tree builder, which r17 tried, was tried again on
+  release 1.0's placement: it cut the tree to two levels above the
+  clusters, whose four level-2 nets ran 146 um to 10 to 14 cluster buffers
+  each at 98 to 134 ps, and it spread the gate stage's inputs over 36 ps
+  between the 5% and 95% points against 19 ps without it, so it is not used.
+* Any net below the upper tree that its driver's strongest size leaves over
+  the bound is cut the same way, a copy of the leaf, gate or branch taking
+  the far half. A held gate's net is not cut, since its copy would stretch
+  the net above it.
+* Leaves are cut as in release 1.2: the registers of one clock net in chain
+  order, at most 30 within 40 um. Only shift hops between leaves cross
+  leaves. The input stream registers' leaves aim 15 ps ahead of the median,
+  as in release 1.2, since their data comes from the pins with no minimum
+  input delay.
+* The SRAM clock pins hang on the upper tree beside the gates, as in release
+  1.2.
+* The clock nets carry release 1.2's rule ``clock_tree``: default width,
+  double spacing on M4 to M7, and each layer's own spacing on M1 to M3.
+
+Clock slew bounds
+~~~~~~~~~~~~~~~~~
+
+Sign-off allows 60 ps on a register clock pin at TT. In run r16, clock pins
+that the flow's ECO stage read at 55 ps or less at SS on its own extraction
+read up to 65.4 ps at SS and 63.2 ps at TT in sign-off's extraction, so a
+bound on the flow's wires needs about 20% of margin. The corners share the
+wires and the SS cells drive them more slowly, so a bound at SS is expected to
+cover TT; r16's worst pins bear that out (65.4 against 63.2 ps), but r16's
+databases are not kept, so the correlation pin by pin could not be taken from
+it. The run record of 1.3 sets the flow's SS figure against sign-off's TT
+figure pin by pin on 1.3's own route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - stage
+     - bound at SS
+     - what holds it
+   * - tree stage, placement wires
+     - 40 ps, leaves not made weaker above 37 ps
+     - every clock driver over the bound is made stronger, a notch a round,
+       before and after the delay buffers, and balancing runs again after it
+   * - global route stage, global-route wires
+     - 45 ps
+     - drivers over it are made stronger before the last balance
+   * - ECO stage, the route's extraction
+     - 50 ps
+     - checked and listed, not repaired; a pin over it is mended in the
+       stage that built its net. The flavour trim never takes a leaf back
+       to LVT above 45 ps
+   * - sign-off, its extraction
+     - 60 ps at TT
+     - the limit; 50 ps with 20% added is 60 ps
+
+Where balancing runs
+~~~~~~~~~~~~~~~~~~~~
+
+Balancing runs three times, each time on the wires closest to the route that
+the stage has, and each time with fewer levers.
+
+* The tree stage balances on placement wires at SS: the slew bound first,
+  which sets each driver's least size, then leaf and gate sizes and flavours
+  in rounds of 3 ps tolerance (eight at most), delay buffers ahead of leaves
+  still more than 10 ps early at the bottom of their ladder, and the sizes
+  and the bound again. The leaves aim at the upper quartile of their
+  middles, not the median. On release 1.0's placement the latest leaves, on
+  the register file's gates and one branch, sat 22 ps after the median with
+  their gate and leaf at the top of their ladders, behind the upper tree's
+  latest taps, so the rest are brought up towards them.
+* The global route stage balances after the global route and after its own
+  slew sizing, on the wires that the route will follow. In each of at most
+  four rounds, each leaf's middle on global-route wires is set against its
+  middle on placement wires, measured anew, and the leaves are sized on
+  placement wires towards targets moved by that difference, by size and
+  flavour only. The slew bound is checked once more on global-route wires,
+  and the cells that moved are routed again incrementally. That is the last
+  change to the size, place or connections of any clock cell.
+* The ECO stage trims on the route's own extraction by flavour alone. A late
+  leaf goes to SLVT, else its gate does; an early SLVT leaf goes back to LVT
+  unless its slew would pass 45 ps, else its gate does. ASAP7's LVT and SLVT
+  twins have the same footprint and pins, so nothing is placed or routed
+  again. The ECO's timing and hold repair then see the clock as sign-off will.
+
+After the global route stage's balance its clock cells are held like release
+1.1's cells, and the stage writes a snapshot of the clock network: every clock
+cell's size, place and orientation and every clock net's pins. The check
+``balanced-clock-frozen`` compares the global route, ECO and final databases
+with it and fails on any difference, so no cell is put into a clock net and no
+clock cell is sized or moved after that balance.
+
+Hold delay cells
+~~~~~~~~~~~~~~~~
+
+The kit's hold buffers HB1xp67 to HB4xp67 (LVT) are free for hold repair in
+release 1.3's own stages. The project's setup bars every ``xp`` cell, as the
+kit's flow platform does, whose configuration gives the reason as easing
+congestion: the small cells pack more pins into a row. A trial on 1.2's tree
+stage (run r17) put 811 hold buffers in at the tree and global route stages
+with them against 1,625 without. Releases 1.0 to 1.2 keep the bar. The routed
+run of 1.3 shows whether they route, and sign-off's DRC and LVS and the
+project's checks and views read them.
+
+Hold
+~~~~
+
+Hold is repaired to 3 ps at FF on placement wires at the tree stage, on
+global-route wires at the global route stage and on the route's extraction at
+the ECO stage. The ECO stage no longer changes the clock, so its repair sees
+the clock as sign-off will.

@@ -1,6 +1,6 @@
 # CLOCK SINK SLEW BY SPLITTING
-# No stage sources this file yet. It is the repair that release 1.2's ECO stage is to use in place of
-# repair_clock_sink_slew (flow/lib/eco.tcl), and scripts/clock_split_trial.tcl tries both on a routed
+# Release 1.3's tree stage splits the clock nets that no stronger driver brings within its bound.
+# scripts/clock_split_trial.tcl tries it against repair_clock_sink_slew (flow/lib/eco.tcl) on a routed
 # database of 1.2 (run record r17).
 #
 # repair_clock_sink_slew puts a buffer ahead of the sinks that are over the bound, which delays
@@ -12,8 +12,9 @@
 # the tree, and both halves carry half the wire.
 
 # Splits one clock net whose register or gate clock pins reach over the bound, and returns the
-# copy, or "" when the net is within the bound or can't be split.
-proc split_clock_net {net limit_ps name} {
+# copy, or "" when the net is within the bound or can't be split. With all_pins, the inputs of
+# clock buffers count too.
+proc split_clock_net {net limit_ps name {all_pins 0}} {
   set block [ord::get_db_block]
   set driver ""
   set loads {}
@@ -23,7 +24,7 @@ proc split_clock_net {net limit_ps name} {
       set driver $iterm
     } elseif {[$iterm isInputSignal]} {
       lappend loads $iterm
-      if {[is_clock_sink $iterm]} {
+      if {$all_pins ? ![[[$iterm getInst] getMaster] isBlock] : [is_clock_sink $iterm]} {
         set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
       }
     }
