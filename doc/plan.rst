@@ -1187,9 +1187,11 @@ balanced.
   the net above it.
 * Leaves are cut as in release 1.2: the registers of one clock net in chain
   order, at most 30 within 40 um. Only shift hops between leaves cross
-  leaves. The input stream registers' leaves aim 15 ps ahead of the median,
-  as in release 1.2, since their data comes from the pins with no minimum
-  input delay.
+  leaves. The input stream registers' leaves aim 10 ps ahead of the
+  others' target, since their data comes from the pins with no minimum input
+  delay. Release 1.2's 15 ps set them at the early end of the spread, 15 ps
+  below the others, on release 1.0's placement as well; at 10 ps more of
+  their inputs take a hold buffer.
 * The SRAM clock pins hang on the upper tree beside the gates, as in release
   1.2.
 * The clock nets carry release 1.2's rule ``clock_tree``: default width,
@@ -1216,12 +1218,14 @@ figure pin by pin on 1.3's own route.
      - bound at SS
      - what holds it
    * - tree stage, placement wires
-     - 40 ps, leaves not made weaker above 37 ps
+     - 40 ps, leaves not made weaker past 40 ps
      - every clock driver over the bound is made stronger, a notch a round,
-       before and after the delay buffers, and balancing runs again after it
+       and its net split past its strongest size, before and after the delay
+       buffers, and balancing runs again after it
    * - global route stage, global-route wires
      - 45 ps
-     - drivers over it are made stronger before the last balance
+     - drivers over it are made stronger before and after the last balance;
+       a net whose driver is at its strongest is listed
    * - ECO stage, the route's extraction
      - 50 ps
      - checked and listed, not repaired; a pin over it is mended in the
@@ -1246,14 +1250,22 @@ the stage has, and each time with fewer levers.
   the register file's gates and one branch, sat 22 ps after the median with
   their gate and leaf at the top of their ladders, behind the upper tree's
   latest taps, so the rest are brought up towards them.
-* The global route stage balances after the global route and after its own
-  slew sizing, on the wires that the route will follow. In each of at most
-  four rounds, each leaf's middle on global-route wires is set against its
-  middle on placement wires, measured anew, and the leaves are sized on
-  placement wires towards targets moved by that difference, by size and
-  flavour only. The slew bound is checked once more on global-route wires,
-  and the cells that moved are routed again incrementally. That is the last
-  change to the size, place or connections of any clock cell.
+* The global route stage balances after the global route, on global-route
+  wires, in a session of its own: drivers over its slew bound are made
+  stronger, and the leaves are sized and flavoured in at most six rounds,
+  each on the global routes as they stand, and the bound is checked once
+  more. No net is split there: a copy's net has no global route until the
+  stage ends, and on release 1.0's placement splits at this stage took the
+  spread on global-route wires from 42.4 to 65.1 ps. The cells that moved are routed again incrementally.
+  That is the last change to the size, place or connections of any clock
+  cell. The stage's timing and hold repair then runs in a second session on
+  the balanced database, routed globally afresh, because the resizer refused
+  its first command after clock cells were sized on global-route wires in the
+  same session (EST-0104). A first version aimed the leaves on placement
+  wires at targets moved by each leaf's difference between the two wires; on
+  release 1.0's placement it left the spread at 45.0 ps on global-route wires
+  against 42.4 ps before it, so the leaves are now sized on the global-route
+  wires themselves.
 * The ECO stage trims on the route's own extraction by flavour alone. A late
   leaf goes to SLVT, else its gate does; an early SLVT leaf goes back to LVT
   unless its slew would pass 45 ps, else its gate does. ASAP7's LVT and SLVT

@@ -157,8 +157,8 @@ set leaf_ladder {
 }
 set driver_ladder [concat $leaf_ladder {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
 # The input stream registers take their data from the pins with no minimum input delay, counted from
-# the mean clock arrival, so their leaves aim 15 ps early, as in release 1.2.
-set offsets [leaf_offsets [port_registers [concat $unregistered_ports $asynchronous_ports]] -15.0]
+# the mean clock arrival, so their leaves aim 10 ps early (15 ps in release 1.2, which cost 15 ps of skew).
+set offsets [leaf_offsets [port_registers [concat $unregistered_ports $asynchronous_ports]] -10.0]
 set balance_start [cell_sizes]
 proc balance_rounds {rounds} {
   for {set round 0} {$round < $rounds} {incr round} {

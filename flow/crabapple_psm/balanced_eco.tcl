@@ -52,7 +52,7 @@ set sizes [cell_sizes]
 # routed again: the route moves the leaves once more after the global route stage's balance. The
 # timing and hold repair below see the clock as trimmed.
 log_step "flavour trim"
-set offsets [leaf_offsets [port_registers [concat $unregistered_ports $asynchronous_ports]] -15.0]
+set offsets [leaf_offsets [port_registers [concat $unregistered_ports $asynchronous_ports]] -10.0]
 # The leaves aim at the upper quartile of their middles, since the latest sit behind the upper
 # tree's latest taps with every ladder at its top (on release 1.0's placement, 22 ps after the median).
 set balance_quantile 0.75

@@ -2,86 +2,101 @@ source flow/lib/stage.tcl
 source flow/lib/closure.tcl
 source flow/lib/clock.tcl
 source flow/lib/clock_plan.tcl
-source flow/lib/clock_balance.tcl
 source flow/lib/eco.tcl
+source flow/lib/clock_split.tcl
+source flow/lib/clock_balance.tcl
 source flow/crabapple_psm/setup.tcl
 source flow/crabapple_psm/scan.tcl
 
 begin_stage grt
-load_clocked_stage cts
-set held [read_held_cells [stage_report cts held_cells.txt]]
 
 # ROUTING LAYERS
 # The pins and most short nets crowd M2 and M3, so the global router leaves more of them free for
 # pin access and pushes longer nets up. On this flat block that shortens detailed routing.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.10
-
-# GLOBAL ROUTE
-log_step "pin access"
-pin_access
-
-log_step "global route"
-global_route -congestion_iterations 50 -congestion_report_file [stage_report grt congestion.rpt] -verbose
-estimate_parasitics -global_routing
-puts [timing_line "after global route"]
-report_clock_figures clk SS
-lassign [clock_slew_over 45.0] worst over
-puts [format "clock slew on global-route wires: worst %.1f ps at SS, %d pins over 45 ps" $worst [llength $over]]
+proc global_route_block {report} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.10
+  log_step "pin access"
+  pin_access
+  log_step "global route"
+  global_route -congestion_iterations 50 -congestion_report_file $report -verbose
+  estimate_parasitics -global_routing
+}
 
 # BALANCE ON GLOBAL-ROUTE WIRES
-# The last change to any clock driver. Each leaf's middle on global-route wires is set against its
-# middle on placement wires, and the leaves are balanced on placement wires towards targets moved by
-# that difference, by size and flavour only, so that what the route gives is what is balanced. A
-# driver whose pins read over 45 ps at SS on global-route wires is made stronger first. The sizes
-# go through the timing network, and the cells that moved are routed again incrementally. No stage
-# after this one changes a clock driver or puts a cell into a clock net.
-log_step "balance on global-route wires"
-set leaf_ladder {
-  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-}
-set driver_ladder [concat $leaf_ladder {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
-set gate_ladder {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set offsets [leaf_offsets [port_registers [concat $unregistered_ports $asynchronous_ports]] -15.0]
-# The leaves aim at the upper quartile of their middles, since the latest sit behind the upper
-# tree's latest taps with every ladder at its top (on release 1.0's placement, 22 ps after the median).
-set balance_quantile 0.75
-set balance_start [cell_sizes]
-global_route -start_incremental
-bound_clock_slew 45.0 $driver_ladder $gate_ladder $held 3 global_routing
-for {set round 0} {$round < 4} {incr round} {
-  set corrected [corrected_offsets $offsets [route_corrections clk SS]]
-  if {[balance_round clk SS 3.0 $leaf_ladder 8.0 37.0 $corrected $gate_ladder $held] == 0} {
-    break
-  }
-}
-# Weakening an early leaf is judged on placement wires, so the bound is checked once more.
-bound_clock_slew 45.0 $driver_ladder $gate_ladder $held 3 global_routing
-legalize_around_held $held $balance_start
-global_route -end_incremental
-estimate_parasitics -global_routing -spef_file [stage_report grt balanced.spef]
-puts [timing_line "after balance"]
-report_clock_figures clk SS
-report_clock_figures clk FF
-report_macro_clocks clk
-lassign [clock_slew_over 45.0] worst over
-puts [format "clock slew after balance on global-route wires: worst %.1f ps at SS, %d pins over 45 ps" $worst [llength $over]]
+# The last change to the size, place or connections of any clock cell, in a session of its own: the
+# resizer refused its first command after clock cells were sized on global-route wires in the same
+# session (EST-0104, inconsistent parasitics state). Drivers whose pins read over 45 ps at SS are made
+# stronger, and the leaves are balanced by size and flavour, each round on the global routes as they
+# stand. Nets are not split here: a copy's net has no global route until the stage ends, and on
+# release 1.0's placement the splits took the spread from 42.4 to 65.1 ps. The cells that moved are
+# routed again incrementally. The balanced database, its clock snapshot and its global-route
+# parasitics are written for the session below.
+if {[info exists ::env(GRT_BALANCE)]} {
+  load_clocked_stage cts
+  set held [read_held_cells [stage_report cts held_cells.txt]]
+  global_route_block [stage_report grt congestion.rpt]
+  puts [timing_line "after global route"]
+  report_clock_figures clk SS
+  lassign [clock_slew_over 45.0] worst over
+  puts [format "clock slew on global-route wires: worst %.1f ps at SS, %d pins over 45 ps" $worst [llength $over]]
 
-# The clock network as balanced. Its cells are held from here on like release 1.1's, and every later
-# database is compared with this snapshot.
-write_clock_snapshot [stage_report grt clock_network.txt]
+  log_step "balance on global-route wires"
+  set leaf_ladder {
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  }
+  set driver_ladder [concat $leaf_ladder {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
+  set gate_ladder {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  set offsets [leaf_offsets [port_registers [concat $unregistered_ports $asynchronous_ports]] -10.0]
+  # The leaves aim at the upper quartile of their middles, since the latest sit behind the upper
+  # tree's latest taps with every ladder at its top (on release 1.0's placement, 22 ps after the median).
+  set balance_quantile 0.75
+  set balance_start [cell_sizes]
+  global_route -start_incremental
+  bound_clock_slew 45.0 $driver_ladder $gate_ladder $held 3 global_routing
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -global_routing
+    if {[balance_round clk SS 3.0 $leaf_ladder 8.0 42.0 $offsets $gate_ladder $held] == 0} {
+      break
+    }
+  }
+  bound_clock_slew 45.0 $driver_ladder $gate_ladder $held 3 global_routing
+  legalize_around_held $held $balance_start
+  global_route -end_incremental
+  estimate_parasitics -global_routing -spef_file [stage_report grt balanced.spef]
+  puts [timing_line "after balance"]
+  report_clock_figures clk SS
+  report_clock_figures clk FF
+  report_macro_clocks clk
+  lassign [clock_slew_over 45.0] worst over
+  puts [format "clock slew after balance on global-route wires: worst %.1f ps at SS, %d pins over 45 ps" $worst [llength $over]]
+  write_clock_snapshot [stage_report grt clock_network.txt]
+  write_db [stage_report grt balanced.odb]
+  exit
+}
+exec env GRT_BALANCE=1 openroad -no_init -exit flow/crabapple_psm/balanced_grt.tcl >@ stdout 2>@ stderr
+
+# REPAIR
+# On the balanced database, routed globally afresh. Its clock cells are held from here on like
+# release 1.1's, and every later database is compared with the snapshot. Only the cells that repair
+# touches are placed and routed again. This is the last repair before the route, so slew gets a
+# margin of 20%: in run r07 detailed routing raised the slew on scan shift nets by up to 21% over
+# the global-route estimate (167 to 202 ps on 65 um of wire).
+set ::clock_tree_built 1
+read_db [stage_report grt balanced.odb]
+prepare_design
+release_scan_enable
+set held [read_held_cells [stage_report cts held_cells.txt]]
 lassign [clock_network {clk cfg_clk}] cells gates sinks
 foreach instance [concat $cells $gates] {
   dict set held [$instance getName] 1
 }
+global_route_block [stage_report grt congestion_balanced.rpt]
+puts [timing_line "after global route of the balanced tree"]
 
-# REPAIR
-# Only the cells that repair touches are placed and routed again. This is the last repair before
-# the route, so slew gets a margin of 20%: in run r07 detailed routing raised the slew on scan
-# shift nets by up to 21% over the global-route estimate (167 to 202 ps on 65 um of wire).
 log_step "repair"
 set before [count_instances]
 global_route -start_incremental
@@ -104,5 +119,7 @@ save_stage
 log_step "reports"
 estimate_parasitics -global_routing
 report_utilization
+report_clock_figures clk SS
+report_clock_figures clk FF
 report_stage_timing grt
 end_stage

@@ -255,7 +255,8 @@ proc bound_clock_slew {bound driver_ladder gate_ladder held rounds parasitics {s
     }
     # A net whose driver has no stronger step is cut in two, the far half on a copy of its driver,
     # so that its sinks stay at the same depth. A copy of a held gate is a new cell, an ICGx4 at
-    # least. A net that drives the tree builder's buffers is not cut, and is listed.
+    # least. A net that drives the tree builder's buffers is not cut, and is listed. The last
+    # level is cut: left whole, tried on release 1.0's placement, its nets read up to 118 ps.
     foreach net $stuck {
       lassign [net_driver $net] kind driver
       set base [string map {. _ [ _ ] _ \\ {}} [[$driver getInst] getName]]
@@ -326,39 +327,6 @@ proc delay_early_stages {clock scene margin cell step ladder offsets} {
   }
   puts "clock balance $clock: $leaves leaves more than $margin ps early get $count delay buffers ($cell)"
   return $count
-}
-
-# ROUTE CORRECTION
-# The difference, leaf by leaf, between the leaf middles on global-route wires and on placement
-# wires, less its median, so that balancing on placement wires can aim at what the route gives.
-proc route_corrections {clock scene} {
-  estimate_parasitics -global_routing
-  set routed [leaf_middles $clock $scene]
-  estimate_parasitics -placement
-  set placed [leaf_middles $clock $scene]
-  set deltas [dict create]
-  dict for {leaf middle} $routed {
-    if {[dict exists $placed $leaf]} {
-      dict set deltas $leaf [expr {$middle - [dict get $placed $leaf]}]
-    }
-  }
-  set shift [median [dict values $deltas]]
-  set corrections [dict map {leaf delta} $deltas {expr {$delta - $shift}}]
-  set values [dict values $corrections]
-  puts [format "route correction %s %s: %d leaves, global route less placement %.1f ps at the median, %.1f to %.1f ps about it" \
-    $clock $scene [dict size $corrections] $shift [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-  return $corrections
-}
-
-# Offsets that aim each leaf so that its route correction is taken off: a leaf that the route makes
-# later aims earlier by as much.
-proc corrected_offsets {offsets corrections} {
-  set result $offsets
-  dict for {leaf correction} $corrections {
-    set base [expr {[dict exists $offsets $leaf] ? [dict get $offsets $leaf] : 0.0}]
-    dict set result $leaf [expr {$base - $correction}]
-  }
-  return $result
 }
 
 # CLOCK NETWORK SNAPSHOT
