@@ -298,8 +298,9 @@ measurements that need no route.
      - The input stream leaves aim 15 ps early at SS, about 10 ps at FF,
        against misses of up to 35 ps, and an early leaf also launches early.
      - medium
-     - No change to the offset. The input stream's hold endpoints and buffers
-       are counted apart by stage.
+     - The offset is 10 ps, not 15: on release 1.0's placement the leaves at
+       15 ps set the early end of the spread. The input stream's hold
+       endpoints and buffers are counted apart by stage.
      - ``scripts/hold_classes.tcl`` on r18's tree, global route and final
        databases; sign-off ``clocks`` (port registers near the mean)
    * - R13-4
@@ -358,7 +359,9 @@ measurements that need no route.
        tolerance leave 9 ps for everything else.
      - medium
      - The skew is measured over every register as before, so the input
-       stream's offset counts in it.
+       stream's offset counts in it; the offset is now 10 ps, and the leaves
+       aim at the upper quartile, with a second pass of delay buffers for
+       early leaves.
      - ``balanced-clock-report``
    * - R13-12
      - Clock power is not estimated again for the larger gate stage and the

@@ -1244,8 +1244,9 @@ the stage has, and each time with fewer levers.
 * The tree stage balances on placement wires at SS: the slew bound first,
   which sets each driver's least size, then leaf and gate sizes and flavours
   in rounds of 3 ps tolerance (eight at most), delay buffers ahead of leaves
-  still more than 10 ps early at the bottom of their ladder, and the sizes
-  and the bound again. The leaves aim at the upper quartile of their
+  still more than 10 ps early at the bottom of their ladder, the sizes and
+  the bound again, and a second pass of delay buffers for leaves more than
+  8 ps early, with four rounds of sizes after it. The leaves aim at the upper quartile of their
   middles, not the median. On release 1.0's placement the latest leaves, on
   the register file's gates and one branch, sat 22 ps after the median with
   their gate and leaf at the top of their ladders, behind the upper tree's

@@ -183,6 +183,9 @@ delay_early_stages clk SS 10.0 BUFx2_ASAP7_75t_L 13.0 $leaf_ladder $offsets
 legalize_around_held $held $balance_start
 balance_rounds 8
 bound_clock_slew $clock_slew_bound $driver_ladder $gate_ladder $held 6 placement 1
+estimate_parasitics -placement
+delay_early_stages clk SS 8.0 BUFx2_ASAP7_75t_L 13.0 $leaf_ladder $offsets
+legalize_around_held $held $balance_start
 balance_rounds 4
 legalize_around_held $held $balance_start
 estimate_parasitics -placement

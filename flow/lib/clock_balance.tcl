@@ -307,6 +307,12 @@ proc delay_early_stages {clock scene margin cell step ladder offsets} {
   set middles [leaf_middles $clock $scene]
   set target [balance_target [dict values $middles]]
   set count 0
+  foreach instance [$block getInsts] {
+    if {[regexp "^${clock}_delay_buffer_(\\d+)\$" [$instance getName] -> number]} {
+      set count [expr {max($count, [scan $number %d] + 1)}]
+    }
+  }
+  set first $count
   set leaves 0
   dict for {leaf middle} $middles {
     set error [expr {$middle - $target - ([dict exists $offsets $leaf] ? [dict get $offsets $leaf] : 0.0)}]
@@ -325,8 +331,8 @@ proc delay_early_stages {clock scene margin cell step ladder offsets} {
     }
     incr leaves
   }
-  puts "clock balance $clock: $leaves leaves more than $margin ps early get $count delay buffers ($cell)"
-  return $count
+  puts "clock balance $clock: $leaves leaves more than $margin ps early get [expr {$count - $first}] delay buffers ($cell)"
+  return [expr {$count - $first}]
 }
 
 # CLOCK NETWORK SNAPSHOT

@@ -356,19 +356,22 @@ and 1.1; the layouts of 1.1 and 1.2 are checked by `make signoff`.
 
 `make signoff` rebuilds every stage whose inputs changed, up to the GDS and the
 hand-off views of release 1.0, then of the 1.1 ECO on its final database, and
-then of release 1.2 on 1.1's final database. It runs `signoff run` on the
+then of release 1.3 on 1.1's final database. It runs `signoff run` on the
 configurations of 1.0 and 1.1, one after the other, in one lane, the build and
-sign-off of 1.2 in a second, and the project's own checks of 1.0 and 1.1 in a
+sign-off of 1.3 in a second, and the project's own checks of 1.0 and 1.1 in a
 third: the scan shift simulation through every chain, the four-state reset
 check, the Vt mix, the floorplan rules on the final database, utilization, the
 register file's read-port slack, the integration checks of the views, clock
-insertion and skew, and both groups of bad-input cases. The checks of 1.2 run
+insertion and skew, and both groups of bad-input cases. The checks of 1.3 run
 after all three lanes: scan shift, Vt mix, floorplan rules, register file port
-slack, views, clock insertion and skew, the hold buffer count, and the router's
-markers of the ECO route against what the ECO changed
-(`make low-power-eco-markers`). `make signoff RECORD=1` also renews
-`runs/signoff.csv`. The time of a run from an empty build is in section
-Release.
+slack, views, clock insertion and skew, the hold buffer count, the router's
+markers of the ECO route against what the ECO changed, and the clock network
+against its snapshot after the global route stage's balance
+(`make balanced-clock-frozen`). Release 1.2 is left out of `make signoff`:
+`make low-power-signoff` rebuilds it from 1.1's final database and runs its
+sign-off and its checks, and run r17 (commit 4af1b94) last rebuilt it. `make
+signoff RECORD=1` also renews `runs/signoff.csv`. The time of a run from an
+empty build is in section Release.
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `stitch`, `cts`, `grt`,
 `route`, `eco`, `final` and `views`, one database per stage under
@@ -377,7 +380,11 @@ patched copy), `edge-flag-synth`, `edge-flag-eco`, `edge-flag-final` and
 `edge-flag-views` under `build/edge_flag/`, with `edge-flag-*` targets for
 its checks, and for release 1.2 `make low-power-cts`, `low-power-grt`,
 `low-power-route`, `low-power-eco`, `low-power-final` and `low-power-views`
-under `build/low_power/`, with `low-power-*` targets for its checks. A stage reruns when the content of its inputs changes:
+under `build/low_power/`, with `low-power-*` targets for its checks, and for
+release 1.3 `make balanced-cts`, `balanced-grt`, `balanced-route`,
+`balanced-eco`, `balanced-final` and `balanced-views` under `build/balanced/`,
+with `balanced-*` targets for its checks and `make balanced-estimates` for the
+plan's figures on the global route database. A stage reruns when the content of its inputs changes:
 its script, every flow file that the script sources, and the previous stage.
 The ECO stage repairs what the extracted route still misses and routes only
 what it changed; with nothing to repair it saves the routed database as it is.
