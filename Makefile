@@ -561,23 +561,26 @@ balanced-clock-frozen: balanced-final
 	    OUT=$(BALANCED)/clock_frozen/$$stage.txt $(OPENROAD) scripts/clock_snapshot.tcl || exit 1; \
 	done
 
-# The plan's estimates before the route, on the global route database with its global-route
-# parasitics: insertion and skew at SS, register clock pin slew at TT, hold endpoints and buffers by
-# class at FF and TT, power at TT with the default activity.
+# The plan's estimates before the route, on the global route database with the global-route
+# parasitics written after its repair (one file serves every corner, since the estimate's wires are
+# the same): insertion and skew at SS, register clock pin slew at SS and TT, hold endpoints and
+# buffers by class at FF and TT, power at TT with the default activity.
+BALANCED_GRT_SPEF := $(BALANCED)/grt/repaired_SS.spef
+
 balanced-estimates: balanced-grt
 	@mkdir -p $(BALANCED)/estimates
-	DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED)/grt/balanced.spef \
+	DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED_GRT_SPEF) \
 	  $(OPENROAD) scripts/clock_report.tcl > $(BALANCED)/estimates/clock_report.txt; \
 	  [ $$? -le 1 ] && grep -q 'CLOCK REPORT \(PASS\|MISS\)' $(BALANCED)/estimates/clock_report.txt
 	for corner in SS TT; do \
-	  DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED)/grt/balanced.spef CORNER=$$corner \
+	  DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED_GRT_SPEF) CORNER=$$corner \
 	    OUT=$(BALANCED)/estimates/clock_pin_slew_$$corner.tsv $(OPENROAD) scripts/clock_pin_slew.tcl \
 	    > $(BALANCED)/estimates/clock_pin_slew_$$corner.txt || exit 1; \
 	done
 	for corner in FF TT; do \
-	  DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED)/grt/balanced.spef CORNER=$$corner MARGIN=0 \
+	  DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED_GRT_SPEF) CORNER=$$corner MARGIN=0 \
 	    $(OPENROAD) scripts/hold_classes.tcl > $(BALANCED)/estimates/hold_classes_$$corner.txt || exit 1; \
 	done
-	DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED)/grt/balanced.spef \
+	DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED_GRT_SPEF) \
 	  $(OPENROAD) scripts/power_estimate.tcl > $(BALANCED)/estimates/power.txt
 	tail -n 12 $(BALANCED)/estimates/*.txt

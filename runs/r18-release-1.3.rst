@@ -109,3 +109,87 @@ free) against 1,147 in release 1.2's tree stage on 1.1's placement (run r16).
 By class at FF on the second trial's database (``scripts/hold_classes.tcl``):
 54 on the input stream, 84 on shift hops across leaves, 322 on other paths and
 none on SRAM inputs.
+
+The tree stage on release 1.1's placement
+=========================================
+
+``make balanced-cts`` on the rebuilt release 1.1 (commit 63a4557, 8 threads,
+709 s)::
+
+    leaves: 495 leaf buffers on 92 nets
+    clock gates: 242 clones, 19 held gates smaller than ICGx4_ASAP7_75t_L
+    [INFO CTS-0018]     Created 47 clock buffers.
+    clock balance clk: 140 leaves more than 10.0 ps early get 163 delay buffers (BUFx2_ASAP7_75t_L)
+    clock balance clk: 162 leaves more than 8.0 ps early get 163 delay buffers (BUFx2_ASAP7_75t_L)
+    clock slew after balance: worst 63.7 ps at SS on placement wires, 64 pins over 40.0 ps
+    clock rule clock_tree: 1312 nets
+    [INFO RSZ-0046] Found 637 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 385 hold buffers.
+    timing cts: setup WNS 6.4 ps TNS 0.0 ps at SS, hold WNS 3.1 ps TNS 0.0 ps at FF
+    clock clk at SS: 10070 registers, insertion 253.6 to 286.4 ps (mean 269.9), skew 32.8 ps
+    clock clk at FF: 10070 registers, insertion 174.6 to 202.1 ps (mean 184.7), skew 27.5 ps
+
+The slew bound split 87 nets. The SRAM clock pins arrive at 202.3 to
+216.6 ps at SS, 53 to 68 ps ahead of the flops' mean. The stage put in 385 hold
+buffers against release 1.2's 1,147.
+
+Global route: where the plan stops
+==================================
+
+The global route widens the spread from 32.8 ps on placement wires to about
+50 ps on global-route wires, with the mean insertion 15 ps later, and no
+balance at that stage took it back. Three versions of the stage ran on the
+tree stage's database above (the first as ``make balanced-grt``, the others
+beside it in scratch folders):
+
+.. list-table:: Global route stage of release 1.3 (SS, global-route wires)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - version
+     - after the global route
+     - after the balance
+     - at the stage's end
+     - pins over 45 ps
+   * - sizes only, no split
+     - 50.3 ps
+     - 47.6 ps
+     - 49.8 ps (263.3 to 313.1)
+     - 363
+   * - splits in passes, each ended by an incremental route, then sizes
+     - 50.3 ps
+     - 52.2 ps
+     - 55.6 ps (265.1 to 320.6)
+     - 79
+   * - as the second, with delay buffers made stronger ahead of late leaves
+       and SLVT gates above blocked early leaves taken back to LVT
+     - 50.3 ps
+     - 54.2 ps
+     - 54.1 ps (267.1 to 321.2)
+     - 81
+
+The latest leaves on global-route wires were BUFx24 SLVT leaves behind a
+BUFx2 delay buffer, some of them copies that a split had hung on the delay
+buffer's net after the delay was placed, 24 ps after the target; the
+earliest were leaves at the bottom of their ladder behind SLVT gate copies,
+up to 21.5 ps before it. Those leaves were early on placement wires, where
+they took their delay buffers. The stage's second session routes the balanced
+database globally afresh, and that route moves the spread again by up to
+3.4 ps, so the balance does not see the wires that the route will follow
+either.
+
+So the start conditions of the plan are not met: the spread on global-route
+wires is over release 1.1's 48.8 ps, the latest flop is over 300 ps, and clock
+pins over the 45 ps bound remain (79 with splits, the worst 75 ps on a net of
+the upper tree). The detailed route was not started. What this points to:
+
+* The tree stage balances on placement wires that do not predict the global
+  route: the leaves it made late or early by delay buffers and sizes are the
+  extremes after it. Its balance and its slew bound need the global route's
+  wires, which means a global route inside the tree stage before the delay
+  buffers are placed, or delay buffers sized to the leaf they drive.
+* Splitting a net whose driver sits behind a delay buffer hangs the copy on
+  the delay buffer's net. A split must copy the delay buffer too, or come
+  before the delay buffers.
+* The second session's fresh global route must start from the first
+  session's guides, or the repair must run on the first session's routes.

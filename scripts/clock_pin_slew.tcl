@@ -25,7 +25,7 @@ open_clock_session $::env(DATABASE) constraints/${design}_func.sdc $::env(CORNER
 set rows {}
 foreach clock {clk cfg_clk} {
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       continue
     }
     lappend rows [list [get_full_name $pin] [expr {[get_property $pin slew_max]}]]

@@ -83,13 +83,13 @@ foreach class $classes {
   dict set missing $class 0.0
   dict set worst $class ""
 }
-set paths [find_timing_paths -path_delay min -slack_max [expr {$margin * 1e-12}] -group_path_count 1000000 \
+set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000000 \
   -endpoint_path_count 1]
 foreach path $paths {
   set end_pin [get_property $path endpoint]
   set start_pin [get_property $path startpoint]
   set class [endpoint_class $end_pin $start_pin]
-  set slack [expr {1e12 * [get_property $path slack]}]
+  set slack [get_property $path slack]
   dict incr count $class
   dict set missing $class [expr {[dict get $missing $class] + max(0.0, $margin - $slack)}]
   if {[dict get $worst $class] eq "" || $slack < [dict get $worst $class]} {

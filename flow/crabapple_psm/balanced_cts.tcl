@@ -146,9 +146,11 @@ buffer_clock_trunk cfg_clk BUFx6f_ASAP7_75t_L 3.0
 legalize_around_held $held [cell_sizes]
 
 # BALANCE
-# On placement wires at SS: the clock pin slew bound first, which sets each driver's least size,
-# then leaf sizes and the gate stage together, then delay buffers ahead of leaves still early at the
-# bottom of their ladder, then the sizes and the bound again. The global route stage balances once more on its own wires, by size and flavour only.
+# On placement wires at SS: the clock pin slew bound first, which sets each driver's least size and
+# splits the nets past it, then leaf sizes and the gate stage together, the bound and the sizes
+# again, and only then delay buffers ahead of leaves still early at the bottom of their ladder, so
+# that no split hangs a copy on a delay buffer's net. The delay buffers are BUFx4: a BUFx2 ahead of a
+# large leaf was the latest stage of all on global-route wires. The last bound only sizes. The global route stage balances once more on its own wires, by size and flavour only.
 log_step "balance"
 read_constraints_after_tree
 set leaf_ladder {
@@ -178,14 +180,14 @@ set leaf_slew_bound 37.0
 bound_clock_slew $clock_slew_bound $driver_ladder $gate_ladder $held 8 placement 1
 legalize_around_held $held $balance_start
 balance_rounds 8
+bound_clock_slew $clock_slew_bound $driver_ladder $gate_ladder $held 6 placement 1
+legalize_around_held $held $balance_start
+balance_rounds 4
 estimate_parasitics -placement
-delay_early_stages clk SS 10.0 BUFx2_ASAP7_75t_L 13.0 $leaf_ladder $offsets
+delay_early_stages clk SS 8.0 BUFx4_ASAP7_75t_L 14.0 $leaf_ladder $offsets
 legalize_around_held $held $balance_start
 balance_rounds 8
-bound_clock_slew $clock_slew_bound $driver_ladder $gate_ladder $held 6 placement 1
-estimate_parasitics -placement
-delay_early_stages clk SS 8.0 BUFx2_ASAP7_75t_L 13.0 $leaf_ladder $offsets
-legalize_around_held $held $balance_start
+bound_clock_slew $clock_slew_bound $driver_ladder $gate_ladder $held 4 placement
 balance_rounds 4
 legalize_around_held $held $balance_start
 estimate_parasitics -placement

@@ -29,11 +29,12 @@ proc global_route_block {report} {
 # The last change to the size, place or connections of any clock cell, in a session of its own: the
 # resizer refused its first command after clock cells were sized on global-route wires in the same
 # session (EST-0104, inconsistent parasitics state). Drivers whose pins read over 45 ps at SS are made
-# stronger, and the leaves are balanced by size and flavour, each round on the global routes as they
-# stand. Nets are not split here: a copy's net has no global route until the stage ends, and on
-# release 1.0's placement the splits took the spread from 42.4 to 65.1 ps. The cells that moved are
-# routed again incrementally. The balanced database, its clock snapshot and its global-route
-# parasitics are written for the session below.
+# stronger, or their nets split, in passes that each end with an incremental route, so that a copy's
+# net is routed before it is measured: split within the balance, copies without a route took the
+# spread from 42.4 to 65.1 ps on release 1.0's placement. Then the leaves are balanced by size and
+# flavour, each round on the global routes as they stand, and the bound is checked once more by size
+# alone. The cells that moved are routed again incrementally. The balanced database, its clock
+# snapshot and its global-route parasitics are written for the session below.
 if {[info exists ::env(GRT_BALANCE)]} {
   load_clocked_stage cts
   set held [read_held_cells [stage_report cts held_cells.txt]]
@@ -55,8 +56,18 @@ if {[info exists ::env(GRT_BALANCE)]} {
   # tree's latest taps with every ladder at its top (on release 1.0's placement, 22 ps after the median).
   set balance_quantile 0.75
   set balance_start [cell_sizes]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    global_route -start_incremental
+    set changed [bound_clock_slew 45.0 $driver_ladder $gate_ladder $held 2 global_routing 1]
+    legalize_around_held $held $balance_start
+    global_route -end_incremental
+    if {$changed == 0} {
+      break
+    }
+  }
+  estimate_parasitics -global_routing
+  report_clock_figures clk SS
   global_route -start_incremental
-  bound_clock_slew 45.0 $driver_ladder $gate_ladder $held 3 global_routing
   for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -global_routing
     if {[balance_round clk SS 3.0 $leaf_ladder 8.0 42.0 $offsets $gate_ladder $held] == 0} {
@@ -117,7 +128,7 @@ save_stage
 
 # REPORTS
 log_step "reports"
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file [stage_report grt repaired.spef]
 report_utilization
 report_clock_figures clk SS
 report_clock_figures clk FF

@@ -34,6 +34,16 @@ proc stage_above {instance} {
   return ""
 }
 
+# The delay buffer ahead of a leaf, or ""
+proc delay_above {instance} {
+  set driver [net_driver [[$instance findITerm [input_pin_of $instance]] getNet]]
+  if {[lindex $driver 0] ne "pin"} {
+    return ""
+  }
+  set above [[lindex $driver 1] getInst]
+  return [expr {[string match *_delay_buffer_* [$above getName]] ? $above : ""}]
+}
+
 # The worst slew at the clock pins that a cell drives: registers, gates and leaf buffer inputs.
 proc driven_clock_slew {instance} {
   set pin [expr {[is_clock_gate $instance] ? "GCLK" : "Y"}]
@@ -121,6 +131,20 @@ proc balance_round {clock scene tolerance ladder step max_slew offsets gate_ladd
     }
     set master [[$instance getMaster] getName]
     set index [lsearch -exact $ladder $master]
+    set delay [delay_above $instance]
+    if {$error > 0 && $delay ne ""} {
+      # A late leaf behind a delay buffer makes that buffer stronger first. A BUFx2 ahead of a large
+      # leaf, and of the copies that a split hung on the same net, was the latest stage of all on
+      # global-route wires.
+      set delay_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+        BUFx8_ASAP7_75t_L}
+      set step_index [lsearch -exact $delay_ladder [[$delay getMaster] getName]]
+      if {$step_index >= 0 && $step_index < [llength $delay_ladder] - 1 && ![dict exists $held [$delay getName]]} {
+        swap_master $delay [lindex $delay_ladder [expr {$step_index + 1}]]
+        incr changes
+        continue
+      }
+    }
     if {$error > 0} {
       # A leaf behind a gate smaller than the ladder's largest gate speeds the gate up first once
       # the leaf is past the middle of its own ladder.
@@ -146,17 +170,25 @@ proc balance_round {clock scene tolerance ladder step max_slew offsets gate_ladd
         incr changes
       }
     } else {
-      if {[driven_clock_slew $instance] > $max_slew} {
-        continue
-      }
-      if {$index > 0} {
+      set weakened 0
+      if {$index > 0 && [driven_clock_slew $instance] <= $max_slew} {
         set notches [expr {min(2, max(1, int(-$error / $step)))}]
         swap_master $instance [lindex $ladder [expr {max($index - $notches, 0)}]]
         if {[driven_clock_slew $instance] > $max_slew + 3.0} {
           swap_master $instance $master
         } else {
+          set weakened 1
           incr changes
         }
+      }
+      # A leaf that can't be made weaker slows an SLVT gate above it back to LVT, where every leaf
+      # of that gate is early.
+      if {!$weakened && $above ne "" && ![dict exists $gates_changed [$above getName]]
+          && [flavour_of [[$above getMaster] getName]] eq "SL"
+          && [tcl::mathfunc::max {*}[dict get $gate_leaves [$above getName]]] < 0} {
+        swap_master $above [flavour_twin [[$above getMaster] getName] L]
+        dict set gates_changed [$above getName] 1
+        incr changes
       }
     }
   }
@@ -247,7 +279,7 @@ proc bound_clock_slew {bound driver_ladder gate_ladder held rounds parasitics {s
         incr changed
       } elseif {[is_clock_gate $driver] && [speed_up_stage $driver $gate_ladder $held]} {
         incr changed
-      } elseif {$split && ![drives_upper_tree $net]} {
+      } elseif {$split && ![drives_upper_tree $net] && [delay_above $driver] eq ""} {
         lappend stuck $net
       } else {
         puts "clock slew: [$net getName] reads [format %.1f $net_worst] ps and its driver $master has no stronger step"
@@ -255,8 +287,9 @@ proc bound_clock_slew {bound driver_ladder gate_ladder held rounds parasitics {s
     }
     # A net whose driver has no stronger step is cut in two, the far half on a copy of its driver,
     # so that its sinks stay at the same depth. A copy of a held gate is a new cell, an ICGx4 at
-    # least. A net that drives the tree builder's buffers is not cut, and is listed. The last
-    # level is cut: left whole, tried on release 1.0's placement, its nets read up to 118 ps.
+    # least. A driver behind a delay buffer is not split, since its copy would load that buffer. A
+    # net that drives the tree builder's buffers is not cut, and is listed. The last level is cut:
+    # left whole, tried on release 1.0's placement, its nets read up to 118 ps.
     foreach net $stuck {
       lassign [net_driver $net] kind driver
       set base [string map {. _ [ _ ] _ \\ {}} [[$driver getInst] getName]]

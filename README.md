@@ -22,7 +22,7 @@ buffers east, the vector queue south), the monitor keep-out in the south-east
 corner, the pin edges of each interface, and the standard cells shaded by the
 unit they belong to.
 
-**Status: not signed off.** Three releases stand:
+**Status: not signed off.** Three releases stand, and a fourth is in progress:
 
 - Release 1.0 is the database of run r12 (commit f27ae86). Run r13 rebuilt it
   from an empty build at the pinned thread counts (commit f3e6022) and repeated
@@ -48,6 +48,14 @@ unit they belong to.
   `runs/signoff.csv` was written by the sign-off run beside it and committed
   after. The project's clock report and hold buffer count miss too (skew
   88.4 ps, 2,051 hold buffers).
+
+Release 1.3, release 1.2's clock network closed at sign-off, is in progress
+(run record r18): its chain of stages, sign-off configuration and checks are
+in place and its tree and global route stages have run on 1.1's rebuilt
+database, but the spread of the clock at the flops on global-route wires is
+still about 50 ps and clock pins over the plan's 45 ps bound remain, so the
+plan's conditions for the detailed route are not met and 1.3 has not been
+routed.
 
 All three rebuild from an empty build with one `make signoff` (run r17,
 commit 4af1b94, 5 h 35 min on 15 cores): SIGNOFF OPEN for 1.0 on mutants,
@@ -215,6 +223,16 @@ Open, each in `signoff/pending` with its cause:
   spread sits in the gate stage and the upper tree's last level, whose nets
   reach gate clock pins at up to 150 ps of slew at the tree stage; the tree
   builder's sink clustering took that to 75 ps. None of these is in 1.2 yet.
+
+- Release 1.3 (run record r18) is not routed. Its tree stage reaches a
+  spread of 32.8 ps at the flops on placement wires on 1.1's placement, with
+  385 hold buffers against 1.2's 1,147, but the global route widens it to
+  about 50 ps and no balance on global-route wires took it back: the
+  extremes are leaves that the tree stage made early or late on placement
+  wires, at the ends of their ladders. Clock pins over the 45 ps bound on
+  global-route wires remain (79 with the stage's splits, 363 without).
+  `make signoff` now builds 1.3 in place of 1.2, so until 1.3 closes its
+  lane ends in a routed database that the plan did not clear for routing.
 
 Weaknesses known, not yet mended:
 - `make signoff` from an empty build takes 5 h 35 min on 15 cores (run r17
