@@ -370,3 +370,15 @@ measurements that need no route.
      - The power is estimated at TT on the global route database with the
        default activity, set against the same estimate of release 1.1.
      - ``scripts/power_estimate.tcl``; sign-off ``goals``
+
+In run r18 the tree and global route stages gave, before any route: the
+spread at FF on global-route wires 38.3 ps against 43.8 ps at SS (R13-1); no
+hold endpoint under 3 ps at TT and 10 at FF, the worst +2.1 ps (R13-2); 42
+hold buffers on the input stream with the leaves 10 ps early, and the input
+stream registers within 13.8 ps of the mean at SS (R13-3); the TT slew at
+most 0.954 of the SS slew at every register clock pin, the worst 53.0 ps at
+TT (R13-4); 451 hold buffers (R13-8); the latest flop at 302.1 ps and the
+SRAM clock pins at 214.2 to 229.0 ps at SS (R13-9); 19 held gates kept at
+ICGx1, each driving one leaf (R13-10); a spread of 43.5 ps (R13-11); and a
+clock network estimate of 5.83 mW at TT with the default activity (R13-12).
+The route was not started, so R13-5 and R13-6 stand uncovered.

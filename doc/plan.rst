@@ -1299,3 +1299,65 @@ Hold is repaired to 3 ps at FF on placement wires at the tree stage, on
 global-route wires at the global route stage and on the route's extraction at
 the ECO stage. The ECO stage no longer changes the clock, so its repair sees
 the clock as sign-off will.
+
+Estimates before the first routed run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the tree and global route stages of run r18 on release 1.1's rebuilt
+database (commit bb599a6), the global-route figures on the parasitics that the
+stage writes after its repair (``make balanced-estimates``). The power is
+OpenSTA's default activity at TT, against 9.68 mW and 77.50 mW for the same
+estimate on release 1.0's tree stage, whose sign-off read 9.70 mW and
+64.9 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - tree stage, placement wires
+     - global route stage
+     - target
+   * - insertion at the flops, SS
+     - 247.8 to 284.0 ps (mean 264.8)
+     - 258.7 to 302.1 ps (mean 281.1)
+     - below 300 ps
+   * - skew at the flops, SS
+     - 36.1 ps
+     - 43.5 ps
+     - 30 ps, at most 48.8
+   * - insertion at the flops, FF
+     - 168.5 to 196.9 ps
+     - 180.3 to 218.6 ps
+     -
+   * - SRAM clock pins, SS
+     - not split out
+     - 214.2 to 229.0 ps
+     - ahead of their staging flops
+   * - register clock pin slew
+     - 63.7 ps worst pin on any clock net
+     - 56.3 ps at SS and 53.0 ps at TT, none over 60, 39 over 45 at SS
+     - 60 ps at TT
+   * - hold endpoints under 3 ps before the route
+     - 645 before repair
+     - 10 at FF (worst +2.1 ps: 6 SRAM inputs, 3 shift hops across
+       leaves, 1 other), none at TT
+     - none under 0
+   * - hold buffers
+     - 390
+     - 451 (42 input stream, 125 shift hops across leaves, 284 other, none
+       on SRAM inputs)
+     - at most 1,000
+   * - clock network power, default activity
+     - not estimated
+     - 5.83 mW (total 74.29 mW)
+     - ``clock_power_mw`` 5.5, ``power_mw`` 61.5
+
+At every register clock pin the TT slew on global-route wires is at most 0.954
+of the SS slew, so the SS bound covers TT there. The start conditions are not
+met: the skew is close to 1.1's 48.8 ps with the route still to come (release
+1.0's tree read 37.9 ps on global-route wires in a test of this session and
+48.7 ps on its final extraction), the
+latest flop is over 300 ps, and by the ratio of 1.0's estimate to its
+sign-off the clock network would draw 5.8 mW and the block 62.2 mW, over both
+goals. Release 1.3 is not routed until these change.

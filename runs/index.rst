@@ -228,6 +228,15 @@ ideal and wires are estimated from placement.
      - 0
      - 0 router, deck passes
      - 811 hold buffers at global route with the kit's delay cells (trial)
+   * - r18
+     - bb599a6
+     - release 1.3's tree and global route stages on 1.1's rebuilt database, three versions and trials on 1.0's placement; not routed, since the spread on global-route wires (43.5 ps) and the power estimate miss the plan's conditions for the route
+     - +12.9 (global route, 1.3)
+     - 0
+     - +3.0 (FF, global route, 1.3)
+     - 0
+     - not routed
+     - 451 hold buffers, 1,149 clock nets, 43.5 ps spread at global route
 
 Records:
 
@@ -248,3 +257,4 @@ Records:
 * `r15-low-power.rst`
 * `r16-release-1.2.rst`
 * `r17-signoff-from-empty.rst`
+* `r18-release-1.3.rst`

@@ -113,83 +113,165 @@ none on SRAM inputs.
 The tree stage on release 1.1's placement
 =========================================
 
-``make balanced-cts`` on the rebuilt release 1.1 (commit 63a4557, 8 threads,
-709 s)::
+Three versions of the tree and global route stages ran on release 1.1's
+rebuilt final database, each by make (8 threads), the last at commit bb599a6,
+which is the one committed. Its tree stage (769 s)::
 
-    leaves: 495 leaf buffers on 92 nets
     clock gates: 242 clones, 19 held gates smaller than ICGx4_ASAP7_75t_L
-    [INFO CTS-0018]     Created 47 clock buffers.
-    clock balance clk: 140 leaves more than 10.0 ps early get 163 delay buffers (BUFx2_ASAP7_75t_L)
-    clock balance clk: 162 leaves more than 8.0 ps early get 163 delay buffers (BUFx2_ASAP7_75t_L)
-    clock slew after balance: worst 63.7 ps at SS on placement wires, 64 pins over 40.0 ps
-    clock rule clock_tree: 1312 nets
-    [INFO RSZ-0046] Found 637 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 385 hold buffers.
-    timing cts: setup WNS 6.4 ps TNS 0.0 ps at SS, hold WNS 3.1 ps TNS 0.0 ps at FF
-    clock clk at SS: 10070 registers, insertion 253.6 to 286.4 ps (mean 269.9), skew 32.8 ps
-    clock clk at FF: 10070 registers, insertion 174.6 to 202.1 ps (mean 184.7), skew 27.5 ps
+    clock balance clk: 148 leaves more than 8.0 ps early get 159 delay buffers (BUFx4_ASAP7_75t_L)
+    clock rule clock_tree: 1149 nets
+    [INFO RSZ-0046] Found 645 endpoints with hold violations.
+    hold repair: 390 buffers
+    timing cts: setup WNS 26.9 ps TNS 0.0 ps at SS, hold WNS 3.0 ps TNS 0.0 ps at FF
+    clock clk at SS: 10070 registers, insertion 247.8 to 284.0 ps (mean 264.8), skew 36.1 ps
+    clock clk at FF: 10070 registers, insertion 168.5 to 196.9 ps (mean 181.7), skew 28.3 ps
 
-The slew bound split 87 nets. The SRAM clock pins arrive at 202.3 to
-216.6 ps at SS, 53 to 68 ps ahead of the flops' mean. The stage put in 385 hold
-buffers against release 1.2's 1,147.
+The slew bound split 91 nets. Its global route stage (600 s)::
+
+    clock clk at SS: 10070 registers, insertion 263.1 to 298.3 ps (mean 280.2), skew 35.2 ps   (after the global route)
+    clock clk at SS: 10070 registers, insertion 258.1 to 302.4 ps (mean 280.9), skew 44.4 ps   (after the split passes)
+    clock clk at SS: 10070 registers, insertion 258.5 to 304.3 ps (mean 281.3), skew 45.8 ps   (after the balance)
+    clock slew after balance on global-route wires: worst 74.9 ps at SS, 88 pins over 45 ps
+    [INFO RSZ-0032] Inserted 61 hold buffers.
+    timing grt: setup WNS 12.9 ps TNS 0.0 ps at SS, hold WNS 3.0 ps TNS 0.0 ps at FF
+    clock clk at SS: 10070 registers, insertion 260.0 to 303.8 ps (mean 282.7), skew 43.8 ps
+
+``make balanced-estimates`` on that database gives the figures of the
+specification's estimate table for release 1.3: 258.7 to 302.1 ps at the
+flops at SS (spread 43.5 ps), SRAM clock pins 214.2 to 229.0 ps, register
+clock pin slew 56.3 ps at SS and 53.0 ps at TT at worst (none over 60 ps,
+39 over 45 ps at SS, and at every pin the TT slew at most 0.954 of the SS
+slew), 10 hold endpoints at FF under 3 ps of slack and none under 0 (none at
+TT), 451 hold buffers, and 5.83 mW of clock network power at TT with the
+default activity (74.29 mW in all).
+
+.. list-table:: The three versions on release 1.1's placement (SS; the last columns on global-route wires)
+   :header-rows: 1
+   :widths: 34 14 14 14 12 12
+
+   * - version (commit)
+     - tree stage skew
+     - after the global route
+     - at the stage's end
+     - hold buffers
+     - clock pins over 45 ps
+   * - 1: two BUFx2 delay passes, global route stage sizes only (63a4557)
+     - 32.8 ps
+     - 50.3 ps
+     - 49.8 ps (263.3 to 313.1)
+     - 436
+     - 363
+   * - 2: as 1, with its balance's levers on delay buffers and SLVT gates,
+       and splits in passes at the global route stage (run from the working
+       tree between the two commits, not committed as such)
+     - 28.4 ps
+     - 56.3 ps
+     - 52.9 ps (271.4 to 324.3)
+     - 480
+     - 62
+   * - 3: delay buffers after the splits, one pass of BUFx4, no split behind
+       a delay buffer (bb599a6)
+     - 36.1 ps
+     - 35.2 ps
+     - 43.8 ps (260.0 to 303.8)
+     - 451
+     - 88
+
+In versions 1 and 2 the latest leaves on global-route wires were BUFx24 SLVT
+leaves behind a BUFx2 delay buffer, some of them copies that a split had hung
+on the delay buffer's net after the delay was placed, 24 ps after the
+target; the earliest were leaves at the bottom of their ladder behind SLVT
+gate copies, up to 21.5 ps before it. Those leaves were early on placement
+wires, where they took their delay buffers. Version 3 places the delay
+buffers last, as BUFx4, and spreads 35.2 ps on global-route wires straight
+after the global route; the stage's own splits and balance then take it to
+44 to 46 ps.
+
+One more trial on version 3's tree stage database, with the global route
+stage's bound applied to register clock pins alone (the pins that sign-off
+judges) rather than to every clock pin, ended at 41.5 ps (261.1 to 302.6 ps)
+with 150 clock pins over 45 ps. It is not committed.
 
 Global route: where the plan stops
 ==================================
 
-The global route widens the spread from 32.8 ps on placement wires to about
-50 ps on global-route wires, with the mean insertion 15 ps later, and no
-balance at that stage took it back. Three versions of the stage ran on the
-tree stage's database above (the first as ``make balanced-grt``, the others
-beside it in scratch folders):
+The start conditions of the plan are not met, so the detailed route was not
+started: the spread on global-route wires (43.5 to 43.8 ps) leaves no room
+under release 1.1's 48.8 ps for the route, which took release 1.0's tree from
+37.9 ps on global-route wires (a test of this session on 1.0's tree stage
+database) to 48.7 ps on its final extraction; the latest flop is at 302 to
+304 ps; and by the ratio of release 1.0's estimate (9.68 mW clock, 77.50 mW
+in all) to its sign-off (9.70 and 64.9 mW) the clock network would draw about
+5.8 mW and the block about 62.2 mW, over the goals of 5.5 and 61.5. What this
+points to:
 
-.. list-table:: Global route stage of release 1.3 (SS, global-route wires)
-   :header-rows: 1
-   :widths: 40 15 15 15 15
-
-   * - version
-     - after the global route
-     - after the balance
-     - at the stage's end
-     - pins over 45 ps
-   * - sizes only, no split
-     - 50.3 ps
-     - 47.6 ps
-     - 49.8 ps (263.3 to 313.1)
-     - 363
-   * - splits in passes, each ended by an incremental route, then sizes
-     - 50.3 ps
-     - 52.2 ps
-     - 55.6 ps (265.1 to 320.6)
-     - 79
-   * - as the second, with delay buffers made stronger ahead of late leaves
-       and SLVT gates above blocked early leaves taken back to LVT
-     - 50.3 ps
-     - 54.2 ps
-     - 54.1 ps (267.1 to 321.2)
-     - 81
-
-The latest leaves on global-route wires were BUFx24 SLVT leaves behind a
-BUFx2 delay buffer, some of them copies that a split had hung on the delay
-buffer's net after the delay was placed, 24 ps after the target; the
-earliest were leaves at the bottom of their ladder behind SLVT gate copies,
-up to 21.5 ps before it. Those leaves were early on placement wires, where
-they took their delay buffers. The stage's second session routes the balanced
-database globally afresh, and that route moves the spread again by up to
-3.4 ps, so the balance does not see the wires that the route will follow
-either.
-
-So the start conditions of the plan are not met: the spread on global-route
-wires is over release 1.1's 48.8 ps, the latest flop is over 300 ps, and clock
-pins over the 45 ps bound remain (79 with splits, the worst 75 ps on a net of
-the upper tree). The detailed route was not started. What this points to:
-
+* The global route stage's splits and balance widen the spread that the
+  global route gives (35.2 ps to 43.8 ps in version 3). Its bound should
+  hold the register clock pins, which sign-off judges, and leave alone nets
+  whose pins are only clock cells; the trial above points that way.
 * The tree stage balances on placement wires that do not predict the global
-  route: the leaves it made late or early by delay buffers and sizes are the
-  extremes after it. Its balance and its slew bound need the global route's
-  wires, which means a global route inside the tree stage before the delay
-  buffers are placed, or delay buffers sized to the leaf they drive.
-* Splitting a net whose driver sits behind a delay buffer hangs the copy on
-  the delay buffer's net. A split must copy the delay buffer too, or come
-  before the delay buffers.
-* The second session's fresh global route must start from the first
-  session's guides, or the repair must run on the first session's routes.
+  route. Its delay buffers and leaf sizes need the global route's wires, which
+  means a global route inside the tree stage before the delay buffers are
+  placed.
+* The second session's fresh global route moves the spread by up to 3 ps
+  from what the balance saw. It should start from the first session's guides.
+* The clock network is larger than release 1.2's: 1,149 clock nets against
+  about 850, 159 delay buffers, 91 splits and 242 gate copies, every gate an
+  ICGx4. The power goals need that count down, most likely fewer delay
+  buffers once the balance sees the right wires.
+
+Route and ECO times
+===================
+
+The issue behind this release asks why release 1.2's route took 90 min and
+its ECO 64 min in run r17, against 49 and 31 min for release 1.0. The logs
+of r17 were not kept: this machine's build folder was empty at the start of
+the session, so the cause could not be read from them, and it is not known.
+What the session's own rebuild of release 1.0 shows (12 threads, beside
+the trials above at 3 to 6 threads)::
+
+    iteration   markers after it   elapsed
+    0           20,147             12 min 32 s
+    1            3,601             19 min 34 s
+    2            3,108             10 min 20 s
+    3              118              5 min 40 s
+    4                4              1 min 20 s
+    detailed route                 50 min 4 s  (stage 53 min)
+    ECO stage                      38 min      (first pass 2,131 markers)
+    1.1's ECO stage                33 min      (first pass 1,078 markers)
+
+Run r16 recorded 22,452 markers after the first iteration of 1.2's route and
+3,675 after the second, close to 1.0's 20,147 and 3,601, so the number of
+markers does not explain the longer route. Both trees put a non-default rule
+on their clock nets: 708 nets in 1.0 (the tree builder's default) and 1,312
+in 1.3's tree stage, every clock net. In r17 the route of 1.2 also ran beside
+the sign-offs of 1.0 and 1.1 (4 jobs each) and the project's checks for its
+first 40 min or so, so part of its time may be the shared machine; that was
+not measured either. 1.3's route, when it runs, is to be read the same way,
+iteration by iteration.
+
+What failed or went unchecked
+=============================
+
+* Release 1.3 was not routed, so none of its sign-off checks ran, the hold
+  delay cells were not routed, and neither DRC nor LVS has read them. Its
+  row of ``runs/signoff.csv``, its committed Liberty and its release run do
+  not exist yet, and ``make signoff`` was not run in this session.
+* The review finding R13-4 asks for the flow's slew set against sign-off's
+  pin by pin on a route; that waits for the route.
+* ``scripts/clock_snapshot.tcl`` was seen to fail once on a bad input: a
+  snapshot of release 1.0's tree stage database with one buffer's size
+  changed by hand printed the two lines that differ and
+  ``CLOCK SNAPSHOT FAIL: 2 lines differ`` (exit 1); the same database against
+  its own snapshot passed. It is not in ``tests/checks``, and it has not run
+  on a database of 1.3 after the global route stage, since none was routed.
+* ``scripts/hold_classes.tcl`` first read slack in the wrong unit
+  (-1.5e11 for -0.1 ps) and a margin of 3e-12 ps; the figures above are from
+  the mended script. Its classes follow hold buffers through buffers to the
+  first pin that is not a buffer's, and the input stream is the registers
+  that an input port reaches through buffers alone.
+* The trials on release 1.0's placement and the scratch trials beside the
+  stages are not rebuilt by any make target; their figures stand as read
+  from their logs.
+* The cause of release 1.2's route and ECO times (r17) was not found, since
+  r17's logs were gone.

@@ -50,12 +50,14 @@ unit they belong to.
   88.4 ps, 2,051 hold buffers).
 
 Release 1.3, release 1.2's clock network closed at sign-off, is in progress
-(run record r18): its chain of stages, sign-off configuration and checks are
-in place and its tree and global route stages have run on 1.1's rebuilt
-database, but the spread of the clock at the flops on global-route wires is
-still about 50 ps and clock pins over the plan's 45 ps bound remain, so the
-plan's conditions for the detailed route are not met and 1.3 has not been
-routed.
+(run record r18, commit bb599a6): its chain of stages, sign-off
+configuration and checks are in place and its tree and global route stages
+have run on 1.1's rebuilt database. On global-route wires the clock reaches
+the flops at 258.7 to 302.1 ps (spread 43.5 ps), hold is met at FF and TT
+with 451 hold buffers, and no register clock pin is over 60 ps at TT, but the
+spread leaves no room for the route under release 1.1's 48.8 ps and the power
+estimate is over both goals, so the plan's conditions for the detailed route
+are not met and 1.3 has not been routed.
 
 All three rebuild from an empty build with one `make signoff` (run r17,
 commit 4af1b94, 5 h 35 min on 15 cores): SIGNOFF OPEN for 1.0 on mutants,
@@ -224,15 +226,17 @@ Open, each in `signoff/pending` with its cause:
   reach gate clock pins at up to 150 ps of slew at the tree stage; the tree
   builder's sink clustering took that to 75 ps. None of these is in 1.2 yet.
 
-- Release 1.3 (run record r18) is not routed. Its tree stage reaches a
-  spread of 32.8 ps at the flops on placement wires on 1.1's placement, with
-  385 hold buffers against 1.2's 1,147, but the global route widens it to
-  about 50 ps and no balance on global-route wires took it back: the
-  extremes are leaves that the tree stage made early or late on placement
-  wires, at the ends of their ladders. Clock pins over the 45 ps bound on
-  global-route wires remain (79 with the stage's splits, 363 without).
-  `make signoff` now builds 1.3 in place of 1.2, so until 1.3 closes its
-  lane ends in a routed database that the plan did not clear for routing.
+- Release 1.3 (run record r18, commit bb599a6) is not routed. Its tree stage
+  reaches a spread of 36.1 ps at the flops on placement wires on 1.1's
+  placement, with 390 hold buffers against 1.2's 1,147, and the global route
+  gives 35.2 ps, but the global route stage's splits and balance take it to
+  43.8 ps (43.5 ps in `scripts/clock_report.tcl` on its parasitics), the
+  latest flop lies at 302 ps, and the power estimate at TT with the default
+  activity puts the clock network at about 5.8 mW and the block at about
+  62.2 mW, over the goals of 5.5 and 61.5. The clock network has 1,149 nets,
+  159 delay buffers and 242 gate copies. `make signoff` now builds 1.3 in
+  place of 1.2, so until 1.3 closes its lane routes a database that the plan
+  did not clear for routing.
 
 Weaknesses known, not yet mended:
 - `make signoff` from an empty build takes 5 h 35 min on 15 cores (run r17
