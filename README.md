@@ -372,8 +372,8 @@ grid and placement in another. On the placed database it then runs
 `signoff run --early` and the floorplan check beside the early group of
 `tests/checks/run.sh`, which plants a bad input for each of the project's own
 checks and requires each check to fail on it. A run of `.ci/run` from a clean
-clone of commit 22e074a passed 12 of 12 steps in 12 minutes, beside the
-route of release 1.2. CI covers release 1.0's flow and the function of 1.0
+clone of commit 232a507 passed 12 of 12 steps in 11 minutes, with an empty
+HOME. CI covers release 1.0's flow and the function of 1.0
 and 1.1; the layouts of 1.1 and 1.2 are checked by `make signoff`.
 
 `make signoff` rebuilds every stage whose inputs changed, up to the GDS and the
