@@ -150,7 +150,8 @@ legalize_around_held $held [cell_sizes]
 # splits the nets past it, then leaf sizes and the gate stage together, the bound and the sizes
 # again, and only then delay buffers ahead of leaves still early at the bottom of their ladder, so
 # that no split hangs a copy on a delay buffer's net. The delay buffers are BUFx4: a BUFx2 ahead of a
-# large leaf was the latest stage of all on global-route wires. The last bound only sizes. The global route stage balances once more on its own wires, by size and flavour only.
+# large leaf was the latest stage of all on global-route wires. The last bound only sizes. The global
+# route stage bounds and balances once more on its own wires.
 log_step "balance"
 read_constraints_after_tree
 set leaf_ladder {
