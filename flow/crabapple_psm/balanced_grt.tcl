@@ -28,21 +28,33 @@ proc global_route_block {report} {
 # BALANCE ON GLOBAL-ROUTE WIRES
 # The last change to the size, place or connections of any clock cell, in a session of its own: the
 # resizer refused its first command after clock cells were sized on global-route wires in the same
-# session (EST-0104, inconsistent parasitics state). Drivers whose pins read over 45 ps at SS are made
-# stronger, or their nets split, in passes that each end with an incremental route, so that a copy's
-# net is routed before it is measured: split within the balance, copies without a route took the
-# spread from 42.4 to 65.1 ps on release 1.0's placement. Then the leaves are balanced by size and
+# session (EST-0104, inconsistent parasitics state). Drivers whose register clock pins read over 45 ps
+# at SS are made stronger, or their nets split, in passes that each end with an incremental route, so
+# that a copy's net is routed before it is measured: split within the balance, copies without a route
+# took the spread from 42.4 to 65.1 ps on release 1.0's placement. Then the leaves are balanced by size and
 # flavour, each round on the global routes as they stand, and the bound is checked once more by size
 # alone. The cells that moved are routed again incrementally. The balanced database, its clock
 # snapshot and its global-route parasitics are written for the session below.
+# Only the registers' clock pins are bounded here, the pins that sign-off bounds. Global-route wires
+# read high against the route on the pins that matter: on release 1.0's tree (run r19), the 134
+# register clock pins over 45 ps on global-route wires read at most 1.013 times that on the final
+# extraction, and none over 52.1 ps, and pins over 55 ps read at most 0.854 times it. Bounding
+# the gates' and tree buffers' pins as well split 91 nets in run r18, each copy loading the gate
+# or buffer above it, and took the spread from 35.2 to 44.4 ps; with registers only, 41.5 ps.
+proc report_grt_clock_slew {when} {
+  lassign [clock_slew_over 45.0 registers] worst over
+  lassign [clock_slew_over 45.0 all] worst_all over_all
+  puts [format "clock slew %s: register clock pins worst %.1f ps at SS, %d over 45 ps; all clock sink pins worst %.1f ps, %d over 45 ps" \
+    $when $worst [llength $over] $worst_all [llength $over_all]]
+}
+
 if {[info exists ::env(GRT_BALANCE)]} {
   load_clocked_stage cts
   set held [read_held_cells [stage_report cts held_cells.txt]]
   global_route_block [stage_report grt congestion.rpt]
   puts [timing_line "after global route"]
   report_clock_figures clk SS
-  lassign [clock_slew_over 45.0] worst over
-  puts [format "clock slew on global-route wires: worst %.1f ps at SS, %d pins over 45 ps" $worst [llength $over]]
+  report_grt_clock_slew "on global-route wires"
 
   log_step "balance on global-route wires"
   set leaf_ladder {
@@ -58,7 +70,7 @@ if {[info exists ::env(GRT_BALANCE)]} {
   set balance_start [cell_sizes]
   for {set pass 0} {$pass < 3} {incr pass} {
     global_route -start_incremental
-    set changed [bound_clock_slew 45.0 $driver_ladder $gate_ladder $held 2 global_routing 1]
+    set changed [bound_clock_slew 45.0 $driver_ladder $gate_ladder $held 2 global_routing 1 registers]
     legalize_around_held $held $balance_start
     global_route -end_incremental
     if {$changed == 0} {
@@ -74,7 +86,7 @@ if {[info exists ::env(GRT_BALANCE)]} {
       break
     }
   }
-  bound_clock_slew 45.0 $driver_ladder $gate_ladder $held 3 global_routing
+  bound_clock_slew 45.0 $driver_ladder $gate_ladder $held 3 global_routing 0 registers
   legalize_around_held $held $balance_start
   global_route -end_incremental
   estimate_parasitics -global_routing -spef_file [stage_report grt balanced.spef]
@@ -82,8 +94,7 @@ if {[info exists ::env(GRT_BALANCE)]} {
   report_clock_figures clk SS
   report_clock_figures clk FF
   report_macro_clocks clk
-  lassign [clock_slew_over 45.0] worst over
-  puts [format "clock slew after balance on global-route wires: worst %.1f ps at SS, %d pins over 45 ps" $worst [llength $over]]
+  report_grt_clock_slew "after balance on global-route wires"
   write_clock_snapshot [stage_report grt clock_network.txt]
   write_db [stage_report grt balanced.odb]
   exit

@@ -229,8 +229,24 @@ proc speed_up_stage {instance gate_ladder held} {
 # CLOCK SLEW BOUND
 # Every clock driver whose pins read over the bound at the scene is made stronger a notch a round:
 # leaf and tree buffers up their ladder, gates up theirs where not held, else to SLVT. With split,
-# a net past the last step is split. Returns the number of drivers changed.
+# a net past the last step is split. Returns the number of drivers changed. The pins judged are
+# every clock sink pin but a macro's (sinks all), or only the registers' clock pins (sinks
+# registers), which are the pins that sign-off bounds; a clock gate's clock pin counts as a tree pin.
 set clock_split_count 0
+proc bounded_clock_pin {iterm sinks} {
+  if {![$iterm isInputSignal]} {
+    return 0
+  }
+  set instance [$iterm getInst]
+  if {[[$instance getMaster] isBlock]} {
+    return 0
+  }
+  if {$sinks eq "all"} {
+    return 1
+  }
+  return [expr {[[$instance getMaster] isSequential] && ![is_clock_gate $instance]}]
+}
+
 proc drives_upper_tree {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
@@ -240,7 +256,7 @@ proc drives_upper_tree {net} {
   return 0
 }
 
-proc bound_clock_slew {bound driver_ladder gate_ladder held rounds parasitics {split 0}} {
+proc bound_clock_slew {bound driver_ladder gate_ladder held rounds parasitics {split 0} {sinks all}} {
   set total 0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -$parasitics
@@ -257,7 +273,7 @@ proc bound_clock_slew {bound driver_ladder gate_ladder held rounds parasitics {s
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
-        } elseif {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        } elseif {[bounded_clock_pin $iterm $sinks]} {
           set net_worst [expr {max($net_worst, [get_property [get_pins [$iterm getName]] slew_max])}]
         }
       }
@@ -311,8 +327,9 @@ proc bound_clock_slew {bound driver_ladder gate_ladder held rounds parasitics {s
   return $total
 }
 
-# The worst clock pin slew at the scene, on the parasitics in memory, and the pins over a bound
-proc clock_slew_over {bound} {
+# The worst clock pin slew at the scene, on the parasitics in memory, and the pins over a bound;
+# sinks as in bound_clock_slew
+proc clock_slew_over {bound {sinks all}} {
   set over {}
   set worst 0.0
   foreach net [[ord::get_db_block] getNets] {
@@ -320,7 +337,7 @@ proc clock_slew_over {bound} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      if {[bounded_clock_pin $iterm $sinks]} {
         set slew [get_property [get_pins [$iterm getName]] slew_max]
         set worst [expr {max($worst, $slew)}]
         if {$slew > $bound} {
