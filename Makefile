@@ -297,8 +297,15 @@ EDGE_FLAG_SOURCE := $(EDGE_FLAG)/source
 	edge-flag-rf-port-slack edge-flag-views-check edge-flag-clock-report
 
 # The copy is made beside the old one and takes its place only when its content differs, so that a
-# sign-off lane that makes it again never pulls it from under a run that reads it.
+# sign-off lane that makes it again never pulls it from under a run that reads it. Lanes that make it
+# at the same moment take turns under a lock: two at once shared the folder of the new copy, and
+# one of them stopped on a patch that found no file (run r19).
 edge-flag-source:
+	@mkdir -p $(EDGE_FLAG)
+	flock $(EDGE_FLAG)/source.lock $(MAKE) --no-print-directory edge-flag-source-locked
+
+.PHONY: edge-flag-source-locked
+edge-flag-source-locked:
 	rm -rf $(EDGE_FLAG_SOURCE).new
 	mkdir -p $(EDGE_FLAG_SOURCE).new
 	cp -r design.json rtl tb model tests $(EDGE_FLAG_SOURCE).new

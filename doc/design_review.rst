@@ -382,3 +382,19 @@ SRAM clock pins at 214.2 to 229.0 ps at SS (R13-9); 19 held gates kept at
 ICGx1, each driving one leaf (R13-10); a spread of 43.5 ps (R13-11); and a
 clock network estimate of 5.83 mW at TT with the default activity (R13-12).
 The route was not started, so R13-5 and R13-6 stand uncovered.
+
+Run r19 routed release 1.3 and signed it off (its ``signoff run --record``
+on the build of commit given in run record r19). Sign-off passed ``slack``
+and ``clocks`` in both modes at every corner: hold at FF, TT and SS, and the
+worst register clock pin at 44.7 ps at TT (R13-1, R13-2). On the final
+database the project's hold classes found no endpoint under 0 at FF or TT,
+with 42 hold buffers on the input stream (R13-3). Sign-off's TT slew equals
+the flow's final TT slew pin by pin to within 0.7%, and is at most 0.950 of
+the flow's final SS slew at every register clock pin, so the 20% margin of
+the ECO stage's 50 ps bound held with room (R13-4). ``balanced-clock-frozen``
+found the global route, ECO and final databases equal to the snapshot after
+the last balance (R13-5). The hold buffers, all HB4xp67, passed sign-off's
+``drc`` and ``lvs`` and the project's views checks, and came to 440 in all
+(R13-6, R13-8). The spread at the flops on the final extraction is 38.5 ps,
+over the target of 30 and under 1.1's 48.8, with the latest flop at
+277.0 ps and the SRAM clock pins at 192.3 to 207.0 ps (R13-9, R13-11).

@@ -13,6 +13,20 @@ crabapple_psm,setup_slack_ns,0.038088
 crabapple_psm,synth_cells,43336
 crabapple_psm,timed_endpoints,42822
 crabapple_psm,wire_length_um,493938
+crabapple_psm_balanced,bench_cycles_per_tile,174
+crabapple_psm_balanced,cell_area_um2,7513.6
+crabapple_psm_balanced,core_area_um2,31337.5
+crabapple_psm_balanced,die_area_um2,32123.1
+crabapple_psm_balanced,excepted_endpoints,250
+crabapple_psm_balanced,exceptions,15
+crabapple_psm_balanced,hold_slack_ns,0.002218
+crabapple_psm_balanced,max_delays_ns,0.943
+crabapple_psm_balanced,period_ns,0.943
+crabapple_psm_balanced,power_mw,60.1287
+crabapple_psm_balanced,setup_slack_ns,0.040561
+crabapple_psm_balanced,synth_cells,43412
+crabapple_psm_balanced,timed_endpoints,43408
+crabapple_psm_balanced,wire_length_um,496323
 crabapple_psm_edge_flag,bench_cycles_per_tile,174
 crabapple_psm_edge_flag,cell_area_um2,8092.73
 crabapple_psm_edge_flag,core_area_um2,31337.5

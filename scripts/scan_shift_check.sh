@@ -142,10 +142,21 @@ EOF
 grep "^traced" "$out/expected.txt" | wc -l | grep -qx $chains || fail "the trace found fewer than $chains chains"
 cat "$out/trace.log"
 
+# CLOCK GATE SIZES
+# The testbench models hold the clock gate at two sizes of one flavour. Every other size and flavour
+# in the netlist has the same function and gets a wrapper around the x1 model here.
+: > "$out/clock_gates.v"
+for cell in $(grep -oE '^\s*ICGx[0-9]+_ASAP7_75t_[A-Z]+\b' "$out/simulation.v" | tr -d ' \t' | sort -u); do
+  grep -q "^module $cell\b" tb/models/icg_model.sv && continue
+  printf 'module %s (output logic GCLK, input logic CLK, input logic ENA, input logic SE);\n  ICGx1_ASAP7_75t_L u_gate (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));\nendmodule\n' \
+    "$cell" >> "$out/clock_gates.v"
+done
+echo "clock gate wrappers: $(grep -c '^module' "$out/clock_gates.v") ($(grep '^module' "$out/clock_gates.v" | cut -d' ' -f2 | tr '\n' ' '))"
+
 # COMPILE
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module psm_scan_tb --Mdir "$out/obj" -o psm_scan_tb \
-  "$out/cells.v" tb/models/icg_model.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv \
+  "$out/cells.v" tb/models/icg_model.sv "$out/clock_gates.v" tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv \
   tb/models/fakeram7_64x28.sv "$out/simulation.v" tb/psm_scan_tb.sv > "$out/compile.log" 2>&1 \
   || { grep "%Error" "$out/compile.log" | head -10; fail "Verilator could not build the testbench, see $out/compile.log"; }
 
