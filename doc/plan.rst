@@ -1299,9 +1299,10 @@ release 1.3's own stages. The project's setup bars every ``xp`` cell, as the
 kit's flow platform does, whose configuration gives the reason as easing
 congestion: the small cells pack more pins into a row. A trial on 1.2's tree
 stage (run r17) put 811 hold buffers in at the tree and global route stages
-with them against 1,625 without. Releases 1.0 to 1.2 keep the bar. The routed
-run of 1.3 shows whether they route, and sign-off's DRC and LVS and the
-project's checks and views read them.
+with them against 1,625 without. Releases 1.0 to 1.2 keep the bar. In the
+routed run of 1.3 (r19) every one of its 440 hold buffers is an HB4xp67; they
+routed with no marker left, and sign-off's DRC and LVS, the scan shift check
+and the views checks passed with them.
 
 Hold
 ~~~~

@@ -2,6 +2,95 @@
 Crabapple-PSM release notes
 ===========================
 
+Release 1.3
+===========
+
+Release 1.3 of ``crabapple_psm`` is release 1.2's purpose with its clock
+network closed at sign-off: release 1.1's function, outline, pins, scan chain
+order and the place of every logic cell, with the clock network and the hold
+buffers built again to the specification's section Release 1.3. **It is not
+signed off**: its sign-off fails on mutants alone, as every release has.
+
+It is the database of run r19, built by ``make balanced-views`` at the flow
+of commit f06337c on release 1.1's final database, and released at commit
+d7c5415, whose later changes to the flow touch checks only. ``frozen``
+against release 1.1 passes.
+
+The LEF is release 1.0's, byte for byte (``views/crabapple_psm.lef``). The SS
+and FF Liberty of 1.3 are ``views/crabapple_psm_balanced_SS.lib`` and
+``views/crabapple_psm_balanced_FF.lib``. The clock reaches the registers
+about 36 ps earlier at SS than in 1.1, and single port arcs moved by up to
+91 ps (integration notes, section Release 1.3), so the chip must time 1.3
+with its own Liberty. The GDS, netlist, SPEF and SDC are written by
+``make balanced-views``.
+
+``signoff run signoff/crabapple_psm_balanced.toml --release`` from a clean
+checkout of d7c5415 with the lock beside it, on r19's build, printed::
+
+    SIGNOFF FAIL crabapple_psm_balanced (not signed off): 30 passed; failed: mutants; not applicable: antenna, levels, faults
+
+It passed ``lock``, ``record`` (16 of 16), ``rebuilt``, ``slack``,
+``clocks`` and ``goals``; only ``mutants`` failed.
+
+.. list-table:: Release 1.3 against releases 1.1 and 1.2 (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r14)
+     - release 1.2 (r16)
+     - release 1.3 (r19)
+     - goal or target
+   * - ``clock_power_mw``
+     - 9.70
+     - 3.79
+     - 4.98
+     - at most 5.5
+   * - ``power_mw``
+     - 64.97
+     - 59.10
+     - 60.13
+     - at most 61.5
+   * - setup at SS, function mode
+     - +6.6 ps
+     - +7.7 ps
+     - +40.6 ps
+     - at least 0
+   * - hold at FF
+     - +3.7 ps
+     - -24.6 ps (437 endpoints)
+     - +2.3 ps
+     - at least 0
+   * - hold at TT
+     - met
+     - -12.2 ps (66 endpoints)
+     - +6.9 ps
+     - at least 0
+   * - register clock pin slew at TT
+     - 50.6 ps
+     - 63.2 ps (3 pins)
+     - 44.7 ps
+     - at most 60 ps
+   * - clock at the flops, SS (own)
+     - 263.8 to 312.6 ps, spread 48.8 ps
+     - 216.4 to 304.7 ps, spread 88.4 ps
+     - 238.5 to 277.0 ps, spread 38.5 ps
+     - below 300 ps, spread below 30 ps
+   * - hold buffers (own)
+     - 2,010
+     - 2,051
+     - 440
+     - at most 1,000
+   * - mutants
+     - 25 of 30
+     - 25 of 30
+     - 25 of 30
+     - 85%
+
+Open in 1.3, each a row of ``signoff/pending``: mutants (25 of 30), the
+plan's skew target (38.5 ps against 30 ps, under 1.1's 48.8 ps), and the ECO
+route's marker check (31 of its first pass's 2,378 markers lay farther than
+10 um from a change, on nets the ECO did not open).
+
 Release 1.2
 ===========
 

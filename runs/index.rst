@@ -237,6 +237,15 @@ ideal and wires are estimated from placement.
      - 0
      - not routed
      - 451 hold buffers, 1,149 clock nets, 43.5 ps spread at global route
+   * - r19
+     - f06337c (flow), d7c5415 (record)
+     - release 1.3 routed and signed off: global route stage bounds register clock pins only; slack and clocks pass at every corner, goals met, mutants fail
+     - +40.6
+     - 0
+     - +2.2 (SS), +2.3 (FF), +6.9 (TT)
+     - 0
+     - passes (66 of 330 windows)
+     - 52.5% of 31,338 um2 core, 47,232 cells, 440 hold buffers, spread 38.5 ps
 
 Records:
 
@@ -258,3 +267,4 @@ Records:
 * `r16-release-1.2.rst`
 * `r17-signoff-from-empty.rst`
 * `r18-release-1.3.rst`
+* `r19-release-1.3.rst`

@@ -144,3 +144,291 @@ The ECO's detailed route::
     1      1,240              29 min 6 s
     2         18              11 min 54 s
     3          0               2 min 20 s
+
+The final stage (157 s) added fill only and drew the layout picture
+(``doc/images/crabapple_psm_balanced_routed.png``), and the views stage
+(173 s) wrote the LEF, the SS and FF Liberty, the netlist, SPEF and SDC, one
+OpenROAD session a corner. The LEF equals release 1.0's byte for byte; the
+Liberty files are committed as ``views/crabapple_psm_balanced_SS.lib`` and
+``_FF.lib``.
+
+Sign-off
+========
+
+``make balanced-signoff-run RECORD=1`` on this build (commit f06337c's flow;
+the commits after it change checks, records and documents only) printed::
+
+    SIGNOFF FAIL crabapple_psm_balanced (not signed off): 29 passed; failed: mutants; not applicable: antenna, levels, faults, record
+
+It wrote 1.3's row of ``runs/signoff.csv``, committed at d7c5415 with 1.3's
+rows of ``signoff/pending``. Its figures:
+
+* ``slack`` passed in both modes at SS, TT and FF: setup +40.6 ps at SS
+  (``u_input.sum_shot_q[0]`` to ``u_input.g_luma_rows[0].binned_q[27]``),
+  hold +2.2 ps at SS, +6.9 ps at TT and +2.3 ps at FF, the worst on scan
+  inputs (``scan_in[14]`` at SS, ``scan_in[23]`` at TT).
+* ``clocks`` passed: the worst register clock pin at 44.7 ps at TT
+  (``u_search.g_lane[1].u_lane.window_first_q``), none over 60 ps, and the
+  port registers of ``clk`` within 18.4 ps of the mean arrival at SS (at most
+  47.2 ps), the input stream's ``u_input.head_data_q[246]`` the farthest.
+* ``goals`` passed: ``clock_power_mw`` 4.98 (at most 5.5) and ``power_mw``
+  60.13 (at most 61.5).
+* ``drc`` (66 of 330 windows, as for every release), ``lvs``, ``equiv``,
+  ``gatesim``, ``frozen`` against release 1.1, ``rebuilt``, ``lock``, ``ir``
+  (1.80%, 12.6 mV) and the rest passed; the 440 hold buffers are all
+  HB4xp67 cells, the kit's hold delay cell, and DRC and LVS read them.
+* ``mutants`` failed at 25 of 30 (83%, bar 85%), the survivors of release 1.1.
+
+``signoff run signoff/crabapple_psm_balanced.toml --release`` from a clean
+clone of d7c5415 with the lock beside it, on the same build (4 jobs, about
+25 min), printed::
+
+    SIGNOFF FAIL crabapple_psm_balanced (not signed off): 30 passed; failed: mutants; not applicable: antenna, levels, faults
+
+It passed ``lock``, ``record`` (16 of 16), ``rebuilt``, ``slack``, ``clocks``
+and ``goals``. Excerpts of its reports are in ``runs/r19/`` (timing, slew,
+IR and summary, ``scripts/signoff_excerpts.py``). Release 1.3 closes at
+sign-off the hold and clock slew that release 1.2 failed, at its first routed
+attempt.
+
+The project's checks on the final database
+==========================================
+
+``balanced-vt-mix`` passed (324 SLVT of 47,232 cells, 0.7%),
+``balanced-check-final`` passed every floorplan rule, ``balanced-rf-port-slack``,
+``balanced-views-check``, ``balanced-hold-buffers`` (440 of at most 1,000) and
+``balanced-clock-frozen`` (the global route, ECO and final databases equal to
+the snapshot after the last balance, 1,196 cells and 1,198 nets) passed.
+``balanced-scan-check`` failed at first: the scan shift check's Verilator
+build found no model for ``ICGx4_ASAP7_75t_SL``, ``ICGx5_ASAP7_75t_L`` and
+others, since the bench's clock gate models hold only ICGx1 and ICGx4 LVT.
+The check now writes a wrapper around the x1 model for every other clock gate
+cell in the netlist (four here), and passed: 24 chains of at most 443 flops
+shift with the traced length and parity. Two checks missed, each a row of
+``signoff/pending``::
+
+    clk      flops             10070    238.5    255.2    277.0     38.5
+    clk      SRAM clock pins       7    192.3    199.9    207.0     14.6
+    cfg_clk  flops                66     81.0     91.2     96.7     15.7
+    clk skew at the flops (max - min)              38.5 ps  below  30.0 ps  MISS
+    ECO MARKERS FAIL: 31 markers farther than 10 um from every change, on nets not opened
+
+The spread of 38.5 ps is over the plan's 30 ps and under release 1.1's
+48.8 ps; the latest flop (277.0 ps) is under 300 ps. Of the ECO route's
+first 2,378 markers, 2,019 lay on nets that the ECO opened, 328 within 10 um
+of a change and 31 farther, 15.9 to 51.3 um away, on M4 beside split upper
+tree nets and on M2 beside a leaf net and two signal nets. The ECO opened the
+nets of the 139 clock cells that its trim swapped, so the router redrew clock
+nets across the block.
+
+Two runs of make at once (the sign-off run and the checks, started side by
+side) stopped the first time: both made release 1.1's patched source in the
+same folder, and one stopped on a patch that found no file. ``make signoff``
+runs its lanes side by side in the same way. The target now takes a lock, and
+two ``make edge-flag-source`` started together both passed.
+
+Clock stages
+============
+
+``make balanced-clock-stages`` (``scripts/clock_stages.tcl`` on the final
+database at SS)::
+
+    ps at the flops                                pins     min      5%  median     95%     max
+    arrival at the flops                          10070   238.5   244.0   256.0   263.6   277.0
+    upper tree: arrival at the first cell below   10070   174.4   181.2   189.8   196.0   198.5
+    from there to the leaf buffer's input         10070    19.8    22.4    30.7    46.8    74.7
+    leaf stage: leaf buffer's input to the flop   10070    13.4    25.5    33.2    39.6    44.1
+
+    Kinds of chain below the upper tree, by arrival at the flops:
+        6790   238.5  253.8  276.7  gate > leaf
+        2637   249.4  258.4  277.0  gate > delay > leaf
+         419   245.9  253.3  263.2  branch > leaf
+         137   262.4  266.1  272.4  gate > delay > delay > leaf
+          49   250.6  255.1  261.1  branch > delay > leaf
+          28   263.5  265.0  265.8  gate > delay > gate
+          10   242.9  243.3  243.7  gate > gate
+
+The upper tree spreads its taps over 24 ps, and the stage from there to the
+leaf's input over 55 ps, which the leaf and delay stages take back to 38.5 ps.
+The latest flops lie on gates with one or two delay buffers ahead of their
+leaves, placed on placement wires at the tree stage, that came out late on
+the route's wires.
+
+Power by group
+==============
+
+From sign-off's ``power/instances.tsv`` (``scripts/power_groups.py``), at the
+sign-off workload; releases 1.1 and 1.2 as run record r16 gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1 (r16)
+     - release 1.2 (r16)
+     - release 1.3 (r19)
+   * - clock trunk and upper tree
+     - 1,315 cells, 7.91 mW
+     - 49 cells, 1.20 mW
+     - 78 cells, 2.12 mW
+   * - leaf and branch buffers
+     - none
+     - 509 cells, 2.03 mW
+     - 591 cells, 2.18 mW
+   * - delay buffers
+     - 1,142 cells, 1.35 mW
+     - 45 cells, 0.03 mW
+     - 159 cells, 0.18 mW
+   * - dummy loads
+     - 602 cells, 0.16 mW
+     - none
+     - none
+   * - clock slew buffers
+     - 3 cells, 0.00 mW
+     - 26 cells, 0.13 mW
+     - none
+   * - SRAM clock buffers
+     - 7 cells, 0.16 mW
+     - none
+     - none
+   * - clock gates
+     - 96 cells, 0.13 mW
+     - 297 cells, 0.39 mW
+     - 367 cells, 0.49 mW
+   * - clock network
+     - 3,165 cells, 9.70 mW
+     - 926 cells, 3.79 mW
+     - 1,195 cells, 4.97 mW
+   * - hold buffers
+     - 2,010 cells, 0.21 mW
+     - 2,051 cells, 0.22 mW
+     - 440 cells, 0.03 mW
+   * - flops and latches
+     - 10,136 cells, 6.03 mW
+     - 10,136 cells, 6.06 mW
+     - 10,136 cells, 6.05 mW
+   * - other logic
+     - 35,362 cells, 5.56 mW
+     - 35,447 cells, 5.57 mW
+     - 35,461 cells, 5.60 mW
+
+The upper tree of 1.3 has 78 cells (the splits of its last level among them)
+against 1.2's 49 and draws 0.9 mW more; its gate stage has 70 more gates.
+
+Hold by class and by stage
+==========================
+
+Hold buffers by stage: 390 at the tree stage (645 endpoints under 3 ps at FF
+before repair), 33 at the global route stage and 17 in the ECO, 440 in all
+(1.2: 1,147, 478 and 426). ``scripts/hold_classes.tcl`` on the final database
+and SPEF found no endpoint under 0 at FF (worst +2.3 ps) or TT (worst
++6.5 ps), and sorted the 440 hold buffers by the class of the endpoint that
+each serves: 42 on the input stream, none on SRAM inputs, 114 on shift hops
+across leaves, none on shift hops within a leaf and 284 on other paths. At
+the global route stage the same script counted 42, 0, 100 and 281 (423).
+
+Estimates against results
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan's estimate (global route, r19)
+     - r19 final and sign-off
+   * - insertion at the flops, SS
+     - 259.4 to 301.2 ps (mean 278.6)
+     - 238.5 to 277.0 ps (mean 255.2)
+   * - skew at the flops, SS
+     - 41.7 ps
+     - 38.5 ps
+   * - SRAM clock pins, SS
+     - 212.3 to 227.1 ps
+     - 192.3 to 207.0 ps
+   * - register clock pin slew, TT
+     - 51.2 ps
+     - 44.7 ps (sign-off)
+   * - hold at FF and TT
+     - met (+2.1 and +7.7 ps)
+     - met (+2.3 and +6.9 ps, sign-off)
+   * - hold buffers
+     - 423
+     - 440
+   * - ``clock_power_mw``
+     - about 5.54 (5.53 at TT, default activity, scaled)
+     - 4.98
+   * - ``power_mw``
+     - about 61.9
+     - 60.13
+
+Global-route wires read the clock late and slow: every arrival came out about
+20 ps earlier on the route, and the worst register clock pin 6.5 ps faster at
+TT. The power estimate at OpenSTA's default activity, scaled by release 1.0's
+ratio, was 11% high for the clock network.
+
+Slew pin by pin (finding R13-4)
+===============================
+
+Sign-off's TT slew at each of the 10,136 register clock pins (its
+``timing/func/TT/sta.tsv``) against the flow's on the final database and SPEF
+(``scripts/clock_pin_slew.tcl``): at most 1.007 times the flow's TT figure
+(median 1.000), and at most 0.950 times the flow's SS figure (median 0.732).
+So on this route the SS bound covers TT with room, and sign-off's extraction
+reads these pins as the flow's does. The global-route estimate at SS was at
+least 0.99 of sign-off's TT at every pin over 40 ps there.
+
+Run times
+=========
+
+At 8 threads (12 for the route and ECO), nothing else running beside the
+route and ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - tree stage
+     - 731 s
+   * - global route stage
+     - 579 s
+   * - route
+     - 5,802 s (detailed route 94 min)
+   * - ECO
+     - 4,297 s (its detailed route about 66 min)
+   * - final
+     - 157 s
+   * - views
+     - 173 s
+   * - sign-off (``--record``, 4 jobs)
+     - about 25 min
+   * - the project's checks
+     - about 12 min
+
+The chain of 1.3 from 1.1's final database to its sign-off took about
+3 h 20 min. With 1.0 and 1.1 built first (2 h 15 min in r17), ``make signoff``
+from an empty build would take about 5 h 35 min or more, over the five hours
+that the issue of this release asks for; it was not run this session.
+
+What failed or went unchecked
+=============================
+
+* ``mutants`` fails in 1.3 as in 1.1 and 1.2 (25 of 30), a row of
+  ``signoff/pending``.
+* The plan's skew target (38.5 ps against 30 ps) and the ECO marker check
+  (31 markers far from the change) missed, each a row of ``signoff/pending``.
+* The ECO stage routes the nets of its flavour-swapped clock cells again,
+  although the swap changes no pin or footprint; the trim's figures are from
+  before that route.
+* ``make signoff`` from an empty build, which now builds 1.0, 1.1 and 1.3,
+  was not run, so its time and its result with 1.3 routed are not known;
+  ``make low-power-signoff`` (release 1.2) was not run either, and r17
+  remains the run that last rebuilt 1.2.
+* The longer route and ECO of 1.2 and 1.3 against 1.0 is put down to the
+  clock rule on every clock net only by a count; no route tested it.
+* ``runs/r19/grt_slew.tcl``, ``runs/r19/slew_ratio.py`` and
+  ``runs/r19/ndr_count.tcl`` are scratch measurements, run by hand and not by
+  make. ``slew_ratio.py`` fails on tables with no common pin.
+* The clock stage session reads hold at SS as -3.6 ps on the flow's SPEF with
+  its own constraints; sign-off reads +2.2 ps at SS. The difference was not
+  traced.

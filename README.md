@@ -8,6 +8,13 @@ all four shots into full R, G and B. It is one flat ASAP7 hard macro,
 `crabapple_psm`, with seven SRAM macros, aimed at 1.06 GHz (943 ps) at SS
 0.63 V 100 C with hold met at FF.
 
+![Layout of release 1.3](doc/images/crabapple_psm_balanced_routed.png)
+
+Final layout of release 1.3 (run r19, built at commit f06337c and released at
+d7c5415), drawn from its final DEF by `scripts/routed_picture.py`. The logic
+cells stand where release 1.1 placed them; the clock network and the hold
+buffers were built again.
+
 ![Layout of release 1.2](doc/images/crabapple_psm_low_power_routed.png)
 
 Final layout of release 1.2 (run r16, commit 8d8cc1f), drawn from its final DEF
@@ -22,7 +29,7 @@ buffers east, the vector queue south), the monitor keep-out in the south-east
 corner, the pin edges of each interface, and the standard cells shaded by the
 unit they belong to.
 
-**Status: not signed off.** Three releases stand, and a fourth is in progress:
+**Status: not signed off.** Four releases stand; each fails `mutants` (25 of 30 against 26):
 
 - Release 1.0 is the database of run r12 (commit f27ae86). Run r13 rebuilt it
   from an empty build at the pinned thread counts (commit f3e6022) and repeated
@@ -49,20 +56,26 @@ unit they belong to.
   after. The project's clock report and hold buffer count miss too (skew
   88.4 ps, 2,051 hold buffers).
 
-Release 1.3, release 1.2's clock network closed at sign-off, is in progress
-(run record r18, commit bb599a6): its chain of stages, sign-off
-configuration and checks are in place and its tree and global route stages
-have run on 1.1's rebuilt database. On global-route wires the clock reaches
-the flops at 258.7 to 302.1 ps (spread 43.5 ps), hold is met at FF and TT
-with 451 hold buffers, and no register clock pin is over 60 ps at TT, but the
-spread leaves no room for the route under release 1.1's 48.8 ps and the power
-estimate is over both goals, so the plan's conditions for the detailed route
-are not met and 1.3 has not been routed.
+- Release 1.3 is release 1.2's purpose with the clock network closed at
+  sign-off: the tree and hold repair were built again on 1.1's placement to
+  the specification's section Release 1.3 (run r19, flow of commit f06337c,
+  released at d7c5415). Sign-off passes `slack` and `clocks` in both modes at
+  every corner (setup +40.6 ps at SS, hold +2.2 ps at SS, +2.3 ps at FF and
+  +6.9 ps at TT, register clock pins at most 44.7 ps at TT) and its power
+  goals (clock network 4.98 mW against 5.5, block 60.13 mW against 61.5),
+  with 440 hold buffers; only `mutants` fails. The plan's skew target is
+  missed (38.5 ps against 30, under 1.1's 48.8) and so is the project's ECO
+  marker check (31 markers far from the change). This is the release that
+  integration would take.
 
-All three rebuild from an empty build with one `make signoff` (run r17,
+Releases 1.0 to 1.2 rebuilt from an empty build with one `make signoff` (run r17,
 commit 4af1b94, 5 h 35 min on 15 cores): SIGNOFF OPEN for 1.0 on mutants,
 for 1.1 on mutants and goals, for 1.2 on mutants, slack and clocks, each open
-item a row of `signoff/pending`, with the same figures as the runs above.
+item a row of `signoff/pending`, with the same figures as the runs above. `make signoff` now builds and signs off 1.0, 1.1 and 1.3, and
+`make low-power-signoff` rebuilds 1.2; neither has been run from an empty
+build since 1.3 was routed, so r17 is still the run that last rebuilt 1.2,
+and the time of the whole with 1.3 is estimated only (about 5 h 35 min, run
+record r19).
 
 Release 1.0's RTL is frozen at commit a248ca1 with the outline and pins, and
 `make` still rebuilds it unchanged.
@@ -77,49 +90,53 @@ and the project's `edge-flag-*` checks on the database that commit d2757ef
 builds (the same flow as 17841b7, whose later commits change views, records
 and documents only). Release 1.2's is run r16: its `signoff run --release`
 at commit 8d8cc1f and the project's `low-power-*` checks on the same build.
+Release 1.3's is run r19: its `signoff run --record` on the build of the
+flow of commit f06337c (recorded at d7c5415) and the project's `balanced-*`
+checks on the same build.
 Run r17's `make signoff RECORD=1` from an empty build at commit 4af1b94
 rebuilt and signed off all three releases and made every figure of r13, r14
 and r16 again (`runs/signoff.csv` came out unchanged). Rows marked (own) come from the
 project's scripts.
 
-| target (the specification's) | release 1.0, r13 | release 1.1, r14 | release 1.2, r16 |
-|---|---|---| --- |
-| core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +38.1 ps (func), +817.9 ps (shift) | setup WNS +6.6 ps (func), +793.3 ps (shift) | setup WNS +7.7 ps (func), +801.0 ps (shift) |
-| hold at FF, 8 ps uncertainty | +3.7 ps (a scan input of lane 6) | +3.7 ps (the same scan input) | -24.6 ps at FF on 437 endpoints, the worst on the input stream, and -12.2 ps at TT (missed, listed) |
-| slew 200 ps, capacitance, fanout, port buffers | no pin over at any corner, every port buffered | no pin over at any corner, every port buffered (`cfg_wdata[16]` by the ECO) | no pin over at any corner, every port buffered |
-| clock slew 60 ps | 50.6 ps at TT, the worst register clock pin | 50.6 ps at TT | 63.2 ps at TT on 3 register clock pins (missed, listed) |
-| clock insertion below 300 ps, skew below 30 ps at SS (own) | 263.8 to 312.5 ps at the flops (mean 288.6 ps), spread 48.7 ps, SRAM clock pins 203 to 247 ps (missed, listed) | 263.8 to 312.6 ps at the flops (mean 288.8 ps), spread 48.8 ps, SRAM clock pins 203 to 247 ps (missed, listed) | 216.4 to 304.7 ps at the flops (mean 248.8 ps), spread 88.4 ps, SRAM clock pins 184 to 233 ps (missed, listed) |
-| port registers near the mean clock arrival | within 21.2 ps of the mean at SS | within 21.3 ps of the mean at SS | within 35.1 ps of the mean at SS |
-| static IR drop within 3% per rail | 2.01% (14.1 mV, VDD), 1.80% (VSS), fed at the M9 pin straps | 2.01% (14.1 mV, VDD), 1.80% (VSS) | 1.34% (9.4 mV, VDD), 1.80% (12.6 mV, VSS), worst at the vector queue SRAM |
-| power of the sustained workload | 64.9 mW, of which 43.5 mW the SRAMs at the specification's figures | 65.0 mW, of which 43.5 mW the SRAMs | 59.10 mW, of which 43.5 mW the SRAMs |
-| DRC, LVS, routing | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass | the DRC deck, LVS and routing pass |
-| bench matches the bit-exact model | 16 of 16 items, all 12 runs, on RTL and on the synthesized and final netlists | 16 of 16 items, all 12 runs with the cases of 1.1, on the patched RTL and both netlists | 16 of 16 items, all 12 runs with the cases of 1.1 |
-| sustained rate, 192 cycles per tile or fewer | 174 cycles per tile | 174 cycles per tile | 174 cycles per tile |
-| coverage 90% of lines and branches | 100% of lines, 98.9% of branches | 100% of lines, 98.9% of branches | 100% of lines, 98.9% of branches |
-| mutants: 85% of 30, 70% of 20 in control | 83% (25 of 30, open, listed), 90% (18 of 20) | 83% (25 of 30, open, listed), 90% (18 of 20) | 83% (25 of 30, failed in the release run, listed), 90% (18 of 20) |
-| equivalence and structure | final netlist equals the synthesized one and the RTL; crossings pass | final netlist equals 1.1's synthesized netlist and its patched RTL; crossings pass | final netlist equals 1.1's synthesized netlist and its patched RTL; crossings pass |
-| planned size about 51,000 cells | 43,336 cells synthesized (`size`: at most 76,500); 50,516 placed after the ECO | 43,412 cells synthesized; 50,673 placed | 43,412 cells synthesized; 48,560 placed |
-| outline 1.5:1 at 48% starting utilization | 219.51 x 146.34 um die, 47.8% at sizing, 54.3% routed | the same die, 54.4% routed | the same die, 52.6% routed |
-| SLVT at most 32% of cells (own) | 3.3% (1,668 of 50,516) | 3.3% (1,673 of 50,673) | 0.6% (315 of 48,560) |
-| register file read in one cycle, no exception (own) | worst port slack +250.0 ps (lane 6) | worst port slack +249.5 ps (lane 6) | worst port slack +262.5 ps (lane 6) |
-| 24 scan chains of at most 450 flops (own) | 22 of 438, one of 424, the `cfg_clk` chain of 65; the shift simulation passes | six chains grew by 1 to 5 flops, the longest to 443, the `cfg_clk` chain to 66; the shift simulation passes | 1.1's chains, 66 to 443 flops; the shift simulation passes |
-| no unknown control output after reset (own) | Icarus four-state check passes | passes on the patched RTL | 1.1's check stands, since the RTL is 1.1's (not run on 1.2) |
-| floorplan rules on the final database (own) | 17 of 17 pass | all pass (0 failed) | all pass (0 failed) |
-| hand-off views agree with the plan, the GDS and flat timing (own) | `scripts/check_views.sh` passes; committed LEF and Liberty equal the built ones | passes on 1.1's views; the LEF equals release 1.0's, the committed Liberty of 1.1 equals the built one | passes on 1.2's views; the LEF equals release 1.0's, the committed Liberty of 1.2 equals the built one (`rebuilt`) |
-| ECO goals: cells added, removed, resized at most twice the estimate (87, 28, 0), none moved | not an ECO | 185 added (missed, listed), 28 removed, 5 resized (missed, listed), 0 moved | not an ECO of the function |
-| ECO goal: nets rerouted at most twice the estimate (223) | not an ECO | 1,450 (missed, listed) | not an ECO of the function |
-| outline, pins, pin order and placement of release 1.0 kept (`frozen`) | not an ECO | all kept; the 28 swept gates of the old cones are the only exceptions | 1.1's kept (`frozen` passes); the removed clock network and hold buffers are the only exceptions |
-| `clock_power_mw` at most 5.5 (goal of 1.2) | 9.70 | 9.70 | 3.79 |
-| `power_mw` at most 61.5 (goal of 1.2) | 64.9 | 65.0 | 59.10 |
-| hold buffers at most 1,000 (own, 1.2) | 2,008 | 2,010 | 2,051 (missed, listed) |
-| no ECO route marker on an unopened net farther than 10 um from a change (own, 1.2) | not run | 0 of 1,078 in r16 (first pass) | 0 of 1,470 (first pass), every marker on an opened net |
+| target (the specification's) | release 1.0, r13 | release 1.1, r14 | release 1.2, r16 | release 1.3, r19 |
+|---|---|---| --- | --- |
+| core clock 943 ps at SS, 28 ps setup uncertainty | setup WNS +38.1 ps (func), +817.9 ps (shift) | setup WNS +6.6 ps (func), +793.3 ps (shift) | setup WNS +7.7 ps (func), +801.0 ps (shift) | setup WNS +40.6 ps (func), +798.1 ps (shift) |
+| hold at FF, 8 ps uncertainty | +3.7 ps (a scan input of lane 6) | +3.7 ps (the same scan input) | -24.6 ps at FF on 437 endpoints, the worst on the input stream, and -12.2 ps at TT (missed, listed) | +2.3 ps at FF, +6.9 ps at TT, +2.2 ps at SS (scan inputs) |
+| slew 200 ps, capacitance, fanout, port buffers | no pin over at any corner, every port buffered | no pin over at any corner, every port buffered (`cfg_wdata[16]` by the ECO) | no pin over at any corner, every port buffered | no pin over at any corner, every port buffered |
+| clock slew 60 ps | 50.6 ps at TT, the worst register clock pin | 50.6 ps at TT | 63.2 ps at TT on 3 register clock pins (missed, listed) | 44.7 ps at TT, the worst register clock pin |
+| clock insertion below 300 ps, skew below 30 ps at SS (own) | 263.8 to 312.5 ps at the flops (mean 288.6 ps), spread 48.7 ps, SRAM clock pins 203 to 247 ps (missed, listed) | 263.8 to 312.6 ps at the flops (mean 288.8 ps), spread 48.8 ps, SRAM clock pins 203 to 247 ps (missed, listed) | 216.4 to 304.7 ps at the flops (mean 248.8 ps), spread 88.4 ps, SRAM clock pins 184 to 233 ps (missed, listed) | 238.5 to 277.0 ps at the flops (mean 255.2 ps), spread 38.5 ps, SRAM clock pins 192 to 207 ps (skew missed, listed) |
+| port registers near the mean clock arrival | within 21.2 ps of the mean at SS | within 21.3 ps of the mean at SS | within 35.1 ps of the mean at SS | within 18.4 ps of the mean at SS |
+| static IR drop within 3% per rail | 2.01% (14.1 mV, VDD), 1.80% (VSS), fed at the M9 pin straps | 2.01% (14.1 mV, VDD), 1.80% (VSS) | 1.34% (9.4 mV, VDD), 1.80% (12.6 mV, VSS), worst at the vector queue SRAM | 1.70% (11.9 mV, VDD), 1.80% (12.6 mV, VSS) |
+| power of the sustained workload | 64.9 mW, of which 43.5 mW the SRAMs at the specification's figures | 65.0 mW, of which 43.5 mW the SRAMs | 59.10 mW, of which 43.5 mW the SRAMs | 60.13 mW, of which 43.5 mW the SRAMs |
+| DRC, LVS, routing | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass | 0 markers beyond a stock block's rules (66 of 330 windows), LVS and routing pass | the DRC deck, LVS and routing pass | the DRC deck, LVS and routing pass; the 440 hold delay cells among them |
+| bench matches the bit-exact model | 16 of 16 items, all 12 runs, on RTL and on the synthesized and final netlists | 16 of 16 items, all 12 runs with the cases of 1.1, on the patched RTL and both netlists | 16 of 16 items, all 12 runs with the cases of 1.1 | 16 of 16 items, all 12 runs with the cases of 1.1 |
+| sustained rate, 192 cycles per tile or fewer | 174 cycles per tile | 174 cycles per tile | 174 cycles per tile | 174 cycles per tile |
+| coverage 90% of lines and branches | 100% of lines, 98.9% of branches | 100% of lines, 98.9% of branches | 100% of lines, 98.9% of branches | 100% of lines, 98.9% of branches |
+| mutants: 85% of 30, 70% of 20 in control | 83% (25 of 30, open, listed), 90% (18 of 20) | 83% (25 of 30, open, listed), 90% (18 of 20) | 83% (25 of 30, failed in the release run, listed), 90% (18 of 20) | 83% (25 of 30, failed, listed), 90% (18 of 20) |
+| equivalence and structure | final netlist equals the synthesized one and the RTL; crossings pass | final netlist equals 1.1's synthesized netlist and its patched RTL; crossings pass | final netlist equals 1.1's synthesized netlist and its patched RTL; crossings pass | final netlist equals 1.1's synthesized netlist and its patched RTL; crossings pass |
+| planned size about 51,000 cells | 43,336 cells synthesized (`size`: at most 76,500); 50,516 placed after the ECO | 43,412 cells synthesized; 50,673 placed | 43,412 cells synthesized; 48,560 placed | 43,412 cells synthesized; 47,232 placed |
+| outline 1.5:1 at 48% starting utilization | 219.51 x 146.34 um die, 47.8% at sizing, 54.3% routed | the same die, 54.4% routed | the same die, 52.6% routed | the same die, 52.5% routed |
+| SLVT at most 32% of cells (own) | 3.3% (1,668 of 50,516) | 3.3% (1,673 of 50,673) | 0.6% (315 of 48,560) | 0.7% (324 of 47,232) |
+| register file read in one cycle, no exception (own) | worst port slack +250.0 ps (lane 6) | worst port slack +249.5 ps (lane 6) | worst port slack +262.5 ps (lane 6) | worst port slack +242.8 ps (lane 6) |
+| 24 scan chains of at most 450 flops (own) | 22 of 438, one of 424, the `cfg_clk` chain of 65; the shift simulation passes | six chains grew by 1 to 5 flops, the longest to 443, the `cfg_clk` chain to 66; the shift simulation passes | 1.1's chains, 66 to 443 flops; the shift simulation passes | 1.1's chains, 66 to 443 flops; the shift simulation passes |
+| no unknown control output after reset (own) | Icarus four-state check passes | passes on the patched RTL | 1.1's check stands, since the RTL is 1.1's (not run on 1.2) | 1.1's check stands, since the RTL is 1.1's (not run on 1.3) |
+| floorplan rules on the final database (own) | 17 of 17 pass | all pass (0 failed) | all pass (0 failed) | all pass (0 failed) |
+| hand-off views agree with the plan, the GDS and flat timing (own) | `scripts/check_views.sh` passes; committed LEF and Liberty equal the built ones | passes on 1.1's views; the LEF equals release 1.0's, the committed Liberty of 1.1 equals the built one | passes on 1.2's views; the LEF equals release 1.0's, the committed Liberty of 1.2 equals the built one (`rebuilt`) | passes on 1.3's views; the LEF equals release 1.0's, the committed Liberty of 1.3 equals the built one (`rebuilt`) |
+| ECO goals: cells added, removed, resized at most twice the estimate (87, 28, 0), none moved | not an ECO | 185 added (missed, listed), 28 removed, 5 resized (missed, listed), 0 moved | not an ECO of the function | not an ECO of the function |
+| ECO goal: nets rerouted at most twice the estimate (223) | not an ECO | 1,450 (missed, listed) | not an ECO of the function | not an ECO of the function |
+| outline, pins, pin order and placement of release 1.0 kept (`frozen`) | not an ECO | all kept; the 28 swept gates of the old cones are the only exceptions | 1.1's kept (`frozen` passes); the removed clock network and hold buffers are the only exceptions | 1.1's kept (`frozen` passes), with 1.2's exceptions |
+| `clock_power_mw` at most 5.5 (goal of 1.2) | 9.70 | 9.70 | 3.79 | 4.98 |
+| `power_mw` at most 61.5 (goal of 1.2) | 64.9 | 65.0 | 59.10 | 60.13 |
+| hold buffers at most 1,000 (own, 1.2) | 2,008 | 2,010 | 2,051 (missed, listed) | 440 |
+| no ECO route marker on an unopened net farther than 10 um from a change (own, 1.2) | not run | 0 of 1,078 in r16 (first pass) | 0 of 1,470 (first pass), every marker on an opened net | 31 of 2,378 (first pass) on unopened nets 15.9 to 51.3 um from a change (missed, listed) |
 
 The synthesized count of r01 (40,776 logic cells) left out buffers and ties;
 43,336 is `signoff`'s own figure (`synth_cells`) for the netlist that r13
 places.
 
 Run records are in `runs/` (`runs/index.rst` lists every run). Short excerpts
-of r16's release run of 1.2 are in `runs/r16/`, of r14's sign-off reports
+of r19's release run of 1.3 are in `runs/r19/`, of r16's release run of 1.2
+in `runs/r16/`, of r14's sign-off reports
 (release 1.1) in `runs/r14/`, of r12's in
 `runs/r12/`, and of r11's in `runs/r11/`:
 the worst setup and hold path of each mode and corner, the slew, capacitance
@@ -226,23 +243,27 @@ Open, each in `signoff/pending` with its cause:
   reach gate clock pins at up to 150 ps of slew at the tree stage; the tree
   builder's sink clustering took that to 75 ps. None of these is in 1.2 yet.
 
-- Release 1.3 (run record r18, commit bb599a6) is not routed. Its tree stage
-  reaches a spread of 36.1 ps at the flops on placement wires on 1.1's
-  placement, with 390 hold buffers against 1.2's 1,147, and the global route
-  gives 35.2 ps, but the global route stage's splits and balance take it to
-  43.8 ps (43.5 ps in `scripts/clock_report.tcl` on its parasitics), the
-  latest flop lies at 302 ps, and the power estimate at TT with the default
-  activity puts the clock network at about 5.8 mW and the block at about
-  62.2 mW, over the goals of 5.5 and 61.5. The clock network has 1,149 nets,
-  159 delay buffers and 242 gate copies. `make signoff` now builds 1.3 in
-  place of 1.2, so until 1.3 closes its lane routes a database that the plan
-  did not clear for routing.
+- Release 1.3 (run r19) misses the plan's skew target: 238.5 to 277.0 ps at
+  the flops, a spread of 38.5 ps against 30 ps (under 1.1's 48.8 ps). The
+  balance on global-route wires cannot move the extremes: the earliest leaves
+  are at the bottom of their ladders with no delay buffer allowed after the
+  tree stage, and the latest sit behind the upper tree's latest taps with gate
+  and leaf at the top of theirs. Its ECO marker check misses too: 31 of the
+  first pass's 2,378 markers lay on unopened nets 15.9 to 51.3 um from a
+  change, since the ECO also opens the nets of the clock cells that its
+  flavour trim swaps.
 
 Weaknesses known, not yet mended:
-- `make signoff` from an empty build takes 5 h 35 min on 15 cores (run r17
-  at commit 4af1b94), over the four hours that it should take. 1.2's lane
-  starts when 1.1's views are written, at 2 h 15 min, and its route takes
-  90 min and its ECO 64 min, against 49 and 31 min for 1.0's.
+- `make signoff` from an empty build took 5 h 35 min on 15 cores with 1.2
+  (run r17 at commit 4af1b94), and with 1.3 it would take about as long: 1.3's
+  route took 97 min and its ECO 72 min (run r19), against 53 and 38 min for
+  1.0's, with about as many router markers per iteration. Its iterations took
+  1.7 to 2.2 times as long; 1.2 and 1.3 put the clock rule on every clock net
+  (1,198 in 1.3, leaf nets included) where 1.0's tree builder ruled 708 upper
+  tree nets. That this is the cause has not been tested by a route.
+- The ECO stage of 1.3 routes again the nets of the clock cells that its
+  flavour trim swaps, although LVT and SLVT twins share footprint and pins, so
+  the trim is measured before that route.
 
 - Release 1.0's ECO stage still meets the router's markers far from its change
   when it is rebuilt (2,131 in r13), since its route is frozen. Its DRC-mode
@@ -298,6 +319,17 @@ integrator's notes are in `doc/integration.rst`.
 
 No release is signed off. Their notes are in `doc/release_notes.rst`.
 
+Release 1.3 is run r19, released at commit d7c5415. `signoff run --release`
+with its own configuration, from a clean checkout of d7c5415 with the lock
+beside it, on r19's build, printed:
+
+    SIGNOFF FAIL crabapple_psm_balanced (not signed off): 30 passed; failed: mutants; not applicable: antenna, levels, faults
+
+It passed `lock`, `record` (16 of 16, the row committed at d7c5415),
+`rebuilt`, `slack` and `clocks` in both modes at every corner, and the
+goals; only `mutants` failed (25 of 30), a row of `signoff/pending`. Short
+excerpts of this run are in `runs/r19/` (`scripts/signoff_excerpts.py`).
+
 Release 1.2 is run r16 at commit 8d8cc1f. `signoff run --release` with its own
 configuration, from a clean checkout of 8d8cc1f with the lock beside it, on
 r16's build, printed:
@@ -325,17 +357,17 @@ configuration, from a clean checkout of 17841b7 with the locked limits beside it
 
 The open items, with their figures:
 
-| item | release 1.0 (r12, r13) | release 1.1 (r14) | release 1.2 (r16) | target |
-|---|---|---|---|---|
-| mutants caught | 25 of 30 (83%) | 25 of 30 (83%) | 25 of 30 (83%) | 85% |
-| `clk` insertion at the flops, SS | 312.5 ps at most (mean 288.6 ps) | 312.6 ps at most (mean 288.8 ps) | 304.7 ps at most (mean 248.8 ps) | below 300 ps, the plan's |
-| `clk` skew at the flops, SS | 48.7 ps | 48.8 ps | 88.4 ps | below 30 ps, the plan's |
-| hold at FF and TT | met | met | -24.6 ps (437 endpoints) and -12.2 ps (66) | at least 0 |
-| clock slew at the register pins, TT | 50.6 ps | 50.6 ps | 63.2 ps (3 pins) | at most 60 ps |
-| hold buffers | 2,008 | 2,010 | 2,051 | at most 1,000 (1.2) |
-| cells added by the ECO | not an ECO | 185 | not an ECO | at most 174, twice the estimate |
-| cells resized by the ECO | not an ECO | 5 | not an ECO | at most 0, twice the estimate |
-| nets rerouted by the ECO | not an ECO | 1,450 | not an ECO | at most 446, twice the estimate |
+| item | release 1.0 (r12, r13) | release 1.1 (r14) | release 1.2 (r16) | release 1.3 (r19) | target |
+|---|---|---|---|---|---|
+| mutants caught | 25 of 30 (83%) | 25 of 30 (83%) | 25 of 30 (83%) | 25 of 30 (83%) | 85% |
+| `clk` insertion at the flops, SS | 312.5 ps at most (mean 288.6 ps) | 312.6 ps at most (mean 288.8 ps) | 304.7 ps at most (mean 248.8 ps) | 277.0 ps at most (mean 255.2 ps), met | below 300 ps, the plan's |
+| `clk` skew at the flops, SS | 48.7 ps | 48.8 ps | 88.4 ps | 38.5 ps | below 30 ps, the plan's |
+| hold at FF and TT | met | met | -24.6 ps (437 endpoints) and -12.2 ps (66) | +2.3 ps and +6.9 ps, met | at least 0 |
+| clock slew at the register pins, TT | 50.6 ps | 50.6 ps | 63.2 ps (3 pins) | 44.7 ps, met | at most 60 ps |
+| hold buffers | 2,008 | 2,010 | 2,051 | 440, met | at most 1,000 (1.2) |
+| cells added by the ECO | not an ECO | 185 | not an ECO | not an ECO | at most 174, twice the estimate |
+| cells resized by the ECO | not an ECO | 5 | not an ECO | not an ECO | at most 0, twice the estimate |
+| nets rerouted by the ECO | not an ECO | 1,450 | not an ECO | not an ECO | at most 446, twice the estimate |
 
 The release run compares a run's figures with `runs/signoff.csv` and refuses
 `--record`, so it runs on its own from a clean checkout, on a build made from
@@ -344,6 +376,7 @@ that commit:
     signoff run signoff/crabapple_psm.toml --release -D build=$PWD/build/crabapple_psm -j 4 --out build/release
     signoff run signoff/crabapple_psm_edge_flag.toml --release -D build=$PWD/build/edge_flag -D start=$PWD/build/crabapple_psm -j 4 --out build/release_1.1
     signoff run signoff/crabapple_psm_low_power.toml --release -D build=$PWD/build/low_power -D start=$PWD/build/edge_flag -D source=$PWD/build/edge_flag/source -j 4 --out build/release_1.2
+    signoff run signoff/crabapple_psm_balanced.toml --release -D build=$PWD/build/balanced -D start=$PWD/build/edge_flag -D source=$PWD/build/edge_flag/source -j 4 --out build/release_1.3
 
 ## Documents
 
@@ -372,9 +405,10 @@ grid and placement in another. On the placed database it then runs
 `signoff run --early` and the floorplan check beside the early group of
 `tests/checks/run.sh`, which plants a bad input for each of the project's own
 checks and requires each check to fail on it. A run of `.ci/run` from a clean
-clone of commit 232a507 passed 12 of 12 steps in 11 minutes, with an empty
+clone of commit d7c5415 passed 12 of 12 steps in 11 minutes, with an empty
 HOME. CI covers release 1.0's flow and the function of 1.0
-and 1.1; the layouts of 1.1 and 1.2 are checked by `make signoff`.
+and 1.1; the layouts of 1.1 and 1.3 are checked by `make signoff`, and 1.2's
+by `make low-power-signoff`.
 
 `make signoff` rebuilds every stage whose inputs changed, up to the GDS and the
 hand-off views of release 1.0, then of the 1.1 ECO on its final database, and
