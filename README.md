@@ -201,9 +201,18 @@ database:
   strap and three clock cells beside it (run record r15). Release 1.2 removes
   those cells and reads 1.34% on VDD.
 
+- Release 1.2's hold and clock slew at sign-off, in release 1.3 (run r19):
+  hold +2.3 ps at FF and +6.9 ps at TT, the worst register clock pin at
+  44.7 ps at TT, with 440 hold buffers (the kit's hold delay cells, freed in
+  1.3's own stages) and the power goals met (4.98 and 60.13 mW). No stage
+  after the global route stage's balance changes the clock network
+  (`balanced-clock-frozen`), the ECO only trims flavours and checks clock
+  slew, and the global route stage bounds the register clock pins, which
+  sign-off judges, rather than every clock pin.
+
 Open, each in `signoff/pending` with its cause:
 
-- Mutants 25 of 30 against a bar of 26, in both releases. No test at the ports
+- Mutants 25 of 30 against a bar of 26, in every release. No test at the ports
   catches the five survivors, and the bench may not reach inside the design
   (reasons and the proof logs of each survivor in `signoff/pending`). This item
   alone keeps release 1.0 from a pass.
