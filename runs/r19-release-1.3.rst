@@ -102,9 +102,29 @@ database has 708 nets under the tree builder's non-default rules, its upper
 tree, and its leaf nets carry none; release 1.3's has all of its 1,198 clock
 nets under the rule ``clock_tree`` (double spacing on M4 to M7, each layer's
 own spacing on M1 to M3), the leaf nets among them, whose many pins sit in
-the densest rows. Release 1.2 puts the same rule on every clock net. That
-this is the cause of the longer route was not tested: a route with the rule
-on the upper tree alone was not run.
+the densest rows. Release 1.2 puts the same rule on every clock net.
+
+A trial after the release tested it: ``runs/r19/strip_leaf_rule.tcl`` took
+the rule off the 587 clock nets whose sinks are all registers (the leaf
+nets) in a scratch copy of 1.3's global route database, left it on the other
+611, and the same route stage ran on it alone at 12 threads::
+
+    iteration   markers after it   elapsed
+    0           21,469             12 min 10 s
+    1            3,938             15 min 44 s
+    2            3,181              8 min 57 s
+    3              119              5 min 1 s
+    4                6              1 min 18 s
+    5 to 7           0              0 min 50 s
+    detailed route                 44 min 5 s
+
+The detailed route took 44 min against 94 min with the rule on the leaf nets
+(and 50 min for release 1.0), with about as many markers after each
+iteration. The trial was stopped during extraction once the route ended, so
+its timing, clock and slew figures were not read, and nothing of it is in
+release 1.3: the rule on the leaf nets is the cause of the longer route on
+this evidence, but a release without it would need its clock slew and skew
+checked on its own route.
 
 ECO
 ===
@@ -424,10 +444,13 @@ What failed or went unchecked
   was not run, so its time and its result with 1.3 routed are not known;
   ``make low-power-signoff`` (release 1.2) was not run either, and r17
   remains the run that last rebuilt 1.2.
-* The longer route and ECO of 1.2 and 1.3 against 1.0 is put down to the
-  clock rule on every clock net only by a count; no route tested it.
-* ``runs/r19/grt_slew.tcl``, ``runs/r19/slew_ratio.py`` and
-  ``runs/r19/ndr_count.tcl`` are scratch measurements, run by hand and not by
+* The longer route of 1.2 and 1.3 against 1.0 is put down to the clock rule
+  on the leaf nets by one trial route without it (44 min against 94 min);
+  that trial's timing and clock figures were not read, and the ECO's time
+  was not tested the same way.
+* ``runs/r19/grt_slew.tcl``, ``runs/r19/slew_ratio.py``,
+  ``runs/r19/ndr_count.tcl`` and ``runs/r19/strip_leaf_rule.tcl`` are scratch
+  measurements, run by hand and not by
   make. ``slew_ratio.py`` fails on tables with no common pin.
 * The clock stage session reads hold at SS as -3.6 ps on the flow's SPEF with
   its own constraints; sign-off reads +2.2 ps at SS. The difference was not

@@ -269,7 +269,9 @@ Weaknesses known, not yet mended:
   1.0's, with about as many router markers per iteration. Its iterations took
   1.7 to 2.2 times as long; 1.2 and 1.3 put the clock rule on every clock net
   (1,198 in 1.3, leaf nets included) where 1.0's tree builder ruled 708 upper
-  tree nets. That this is the cause has not been tested by a route.
+  tree nets. A trial route of 1.3's database with the rule taken off its 587
+  leaf nets took 44 min against 94 (run record r19); its clock figures were
+  not read, and no release has that change yet.
 - The ECO stage of 1.3 routes again the nets of the clock cells that its
   flavour trim swaps, although LVT and SLVT twins share footprint and pins, so
   the trim is measured before that route.
