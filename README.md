@@ -416,7 +416,7 @@ grid and placement in another. On the placed database it then runs
 `signoff run --early` and the floorplan check beside the early group of
 `tests/checks/run.sh`, which plants a bad input for each of the project's own
 checks and requires each check to fail on it. A run of `.ci/run` from a clean
-clone of commit d7c5415 passed 12 of 12 steps in 11 minutes, with an empty
+clone of commit 1d6bf0d passed 12 of 12 steps in 11 minutes, with an empty
 HOME. CI covers release 1.0's flow and the function of 1.0
 and 1.1; the layouts of 1.1 and 1.3 are checked by `make signoff`, and 1.2's
 by `make low-power-signoff`.
