@@ -383,8 +383,9 @@ ICGx1, each driving one leaf (R13-10); a spread of 43.5 ps (R13-11); and a
 clock network estimate of 5.83 mW at TT with the default activity (R13-12).
 The route was not started, so R13-5 and R13-6 stand uncovered.
 
-Run r19 routed release 1.3 and signed it off (its ``signoff run --record``
-on the build of commit given in run record r19). Sign-off passed ``slack``
+Run r19 routed release 1.3 and signed it off (``signoff run --record`` on
+the build of commit f06337c's flow, recorded at d7c5415, and the
+``--release`` run from a clean checkout of d7c5415). Sign-off passed ``slack``
 and ``clocks`` in both modes at every corner: hold at FF, TT and SS, and the
 worst register clock pin at 44.7 ps at TT (R13-1, R13-2). On the final
 database the project's hold classes found no endpoint under 0 at FF or TT,

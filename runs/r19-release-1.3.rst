@@ -224,7 +224,11 @@ build found no model for ``ICGx4_ASAP7_75t_SL``, ``ICGx5_ASAP7_75t_L`` and
 others, since the bench's clock gate models hold only ICGx1 and ICGx4 LVT.
 The check now writes a wrapper around the x1 model for every other clock gate
 cell in the netlist (four here), and passed: 24 chains of at most 443 flops
-shift with the traced length and parity. Two checks missed, each a row of
+shift with the traced length and parity. With the wrappers it still fails on
+a bad input: the project's fault case that moves flop 200 of chain 5 onto
+another clock net (``tests/checks/stop_scan_clock.tcl``), applied by hand to
+1.3's final database, made it print chain 5 as FAIL (measured -1 of 438) and
+``SCAN SHIFT CHECK FAIL: 1 faults in the chains``. Two checks missed, each a row of
 ``signoff/pending``::
 
     clk      flops             10070    238.5    255.2    277.0     38.5
