@@ -21,7 +21,10 @@ TOOL_VERSIONS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 # stage hashes only what it reads.
 sources = $(1) $(foreach file,$(shell sed -n 's|^source \(flow/[^ ]*\)$$|\1|p' $(1)),$(call sources,$(file)))
 stage_inputs = $(sort $(call sources,flow/$(DESIGN)/$(1).tcl)) design.json
-RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The design's sources: release 1.0's, or a patched copy's when DESIGN_JSON names the copy's.
+DESIGN_JSON ?= design.json
+export DESIGN_JSON
+RTL := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 NETLIST ?= $(SYNTH_NETLIST)
@@ -66,7 +69,7 @@ define run_stage_in
 endef
 
 synth:
-	$(call run_stage,synth,$(SYNTH_NETLIST),$(RTL) $(call stage_inputs,synth),\
+	$(call run_stage,synth,$(SYNTH_NETLIST),$(DESIGN_JSON) $(RTL) $(call stage_inputs,synth),\
 	  yosys -c flow/$(DESIGN)/synth.tcl)
 
 floorplan: $(if $(filter $(SYNTH_NETLIST),$(NETLIST)),synth)
@@ -189,14 +192,14 @@ echo "$$passed passed, $$failed failed"; \
 endef
 
 # CONTINUOUS INTEGRATION
-# The bench runs beside the flow. Once the placed database exists, its checks run in two more
-# lanes side by side. Every step runs even when an earlier one fails, so one run reports all of
-# them, except that the placed checks are not started on a failed build, which would rebuild it
-# twice at once; they are then counted as failed.
-CI_CHECKS := bench reset-check edge-flag-bench
-CI_BUILD := synth floorplan pdn place
-CI_PLACED := early check
-CI_FAULTS := check-faults-early
+# The benches run beside the flow of the release in production, 1.4. Once its placed database exists,
+# its checks run in two more lanes side by side. Every step runs even when an earlier one fails, so one
+# run reports all of them, except that the placed checks are not started on a failed build, which would
+# rebuild it twice at once; they are then counted as failed.
+CI_CHECKS := bench reset-check cfg-hold-bench cfg-hold-reset-check cfg-hold-unmended-bench
+CI_BUILD := cfg-hold-place
+CI_PLACED := cfg-hold-early cfg-hold-check
+CI_FAULTS := cfg-hold-check-faults-early
 CI_LOGS := build/ci-logs
 
 ci:
@@ -216,36 +219,52 @@ ci:
 	$(call lane_tally,ci,$(CI_LOGS),$(CI_CHECKS) $(CI_BUILD) $(CI_PLACED) $(CI_FAULTS))
 
 # SIGN-OFF
-# Rebuilds whatever changed up to GDS and the hand-off views of release 1.0 and of the 1.1 ECO on its
-# database, then runs the sign-off command on both, one after the other, in one lane and the
-# project's own checks of both in another beside it. Release 1.3 is built from 1.1's final database
-# and signed off in a third lane, and its own checks follow once the lanes are done. Release 1.2 is
-# left out: the target low-power-signoff rebuilds and signs it off. Every step runs even when an
-# earlier one fails. Each step's output is in build/signoff-logs. RECORD=1 renews runs/signoff.csv
-# with this run's figures.
+# Rebuilds whatever changed up to GDS and the hand-off views of release 1.4, then runs the sign-off
+# command on it in one lane and the project's own checks in another beside it. Releases 1.0 to 1.3
+# are left out: their targets stay, and the README names the commit at which they last ran. Every
+# step runs even when an earlier one fails. Each step's output is in build/signoff-logs. RECORD=1
+# renews 1.4's row of runs/signoff.csv with this run's figures.
+CFG_HOLD_CHECKS := cfg-hold-scan-check cfg-hold-reset-check cfg-hold-vt-mix cfg-hold-check-final \
+	cfg-hold-utilization cfg-hold-rf-port-slack cfg-hold-views-check cfg-hold-clock-report \
+	cfg-hold-hold-buffers cfg-hold-eco-markers cfg-hold-clock-frozen cfg-hold-check-faults-final
+SIGNOFF_LOGS := build/signoff-logs
+
+signoff: cfg-hold-views
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; \
+	$(call lane_function,signoff,$(SIGNOFF_LOGS),0); \
+	lane cfg-hold-signoff-run > $(SIGNOFF_LOGS)/signoff.lane & \
+	lane $(CFG_HOLD_CHECKS) > $(SIGNOFF_LOGS)/own.lane; \
+	wait; \
+	tail -n 3 $(SIGNOFF_LOGS)/cfg-hold-signoff-run.log; \
+	cat $(SIGNOFF_LOGS)/*.lane; \
+	$(call lane_tally,signoff,$(SIGNOFF_LOGS),cfg-hold-signoff-run $(CFG_HOLD_CHECKS))
+
+# Releases 1.0, 1.1 and 1.3 as the sign-off of commit e095fd7 made them. Output in
+# build/signoff-logs-earlier.
 OWN_CHECKS := scan-check reset-check vt-mix check-final utilization rf-port-slack views-check clock-report \
 	check-faults-early check-faults-final
 EDGE_FLAG_CHECKS := edge-flag-scan-check edge-flag-reset-check edge-flag-vt-mix edge-flag-check-final \
 	edge-flag-utilization edge-flag-rf-port-slack edge-flag-views-check edge-flag-clock-report
-SIGNOFF_LOGS := build/signoff-logs
+EARLIER_LOGS := build/signoff-logs-earlier
 
-signoff: views edge-flag-views
-	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; \
-	$(call lane_function,signoff,$(SIGNOFF_LOGS),0); \
-	lane signoff-run edge-flag-signoff-run > $(SIGNOFF_LOGS)/signoff.lane & \
-	lane balanced-views balanced-signoff-run > $(SIGNOFF_LOGS)/balanced.lane & \
-	lane $(OWN_CHECKS) $(EDGE_FLAG_CHECKS) > $(SIGNOFF_LOGS)/own.lane; \
+.PHONY: earlier-signoff
+earlier-signoff: views edge-flag-views
+	@mkdir -p $(EARLIER_LOGS); rm -f $(EARLIER_LOGS)/*; \
+	$(call lane_function,signoff,$(EARLIER_LOGS),0); \
+	lane signoff-run edge-flag-signoff-run > $(EARLIER_LOGS)/signoff.lane & \
+	lane balanced-views balanced-signoff-run > $(EARLIER_LOGS)/balanced.lane & \
+	lane $(OWN_CHECKS) $(EDGE_FLAG_CHECKS) > $(EARLIER_LOGS)/own.lane; \
 	wait; \
-	if grep -q 'balanced-views FAILED' $(SIGNOFF_LOGS)/balanced.lane; then \
+	if grep -q 'balanced-views FAILED' $(EARLIER_LOGS)/balanced.lane; then \
 	  for step in $(BALANCED_CHECKS); do echo "signoff: $$step FAILED, not run after a failed build"; done \
-	    > $(SIGNOFF_LOGS)/balanced-checks.lane; \
+	    > $(EARLIER_LOGS)/balanced-checks.lane; \
 	else \
-	  lane $(BALANCED_CHECKS) > $(SIGNOFF_LOGS)/balanced-checks.lane; \
+	  lane $(BALANCED_CHECKS) > $(EARLIER_LOGS)/balanced-checks.lane; \
 	fi; \
-	tail -n 3 $(SIGNOFF_LOGS)/signoff-run.log $(SIGNOFF_LOGS)/edge-flag-signoff-run.log \
-	  $(SIGNOFF_LOGS)/balanced-signoff-run.log; \
-	cat $(SIGNOFF_LOGS)/*.lane; \
-	$(call lane_tally,signoff,$(SIGNOFF_LOGS),signoff-run edge-flag-signoff-run $(OWN_CHECKS) $(EDGE_FLAG_CHECKS) \
+	tail -n 3 $(EARLIER_LOGS)/signoff-run.log $(EARLIER_LOGS)/edge-flag-signoff-run.log \
+	  $(EARLIER_LOGS)/balanced-signoff-run.log; \
+	cat $(EARLIER_LOGS)/*.lane; \
+	$(call lane_tally,signoff,$(EARLIER_LOGS),signoff-run edge-flag-signoff-run $(OWN_CHECKS) $(EDGE_FLAG_CHECKS) \
 	  balanced-views balanced-signoff-run $(BALANCED_CHECKS))
 
 # Release 1.2 on its own: its build from 1.1's final database, its sign-off and its checks. Output in
@@ -304,22 +323,30 @@ edge-flag-source:
 	@mkdir -p $(EDGE_FLAG)
 	flock $(EDGE_FLAG)/source.lock $(MAKE) --no-print-directory edge-flag-source-locked
 
+# A patched copy of the sources: the patches applied in order to a copy of release 1.0's design, bench,
+# model and tests, the cases written by the patched generator, and a design JSON that names the copy.
+# The new copy replaces the old one only when its content differs.
+#   $(1) the copy's folder, $(2) the patch files in the order applied
+define patched_source
+	rm -rf $(1).new
+	mkdir -p $(1).new
+	cp -r design.json rtl tb model tests $(1).new
+	for file in $(2); do \
+	  patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(1).new < $$file || exit 1; \
+	done
+	rm -rf $(1).new/tests/cases
+	$(PYTHON_EXE) $(1).new/model/gen_cases.py $(1).new/tests/cases
+	$(PYTHON_EXE) scripts/copy_design_json.py $(1).new/design.json $(1) $(1).new/design.json
+	if diff -rq -x __pycache__ $(1).new $(1) > /dev/null 2>&1; then \
+	  rm -rf $(1).new; \
+	else \
+	  rm -rf $(1) && mv $(1).new $(1); \
+	fi
+endef
+
 .PHONY: edge-flag-source-locked
 edge-flag-source-locked:
-	rm -rf $(EDGE_FLAG_SOURCE).new
-	mkdir -p $(EDGE_FLAG_SOURCE).new
-	cp -r design.json rtl tb model tests $(EDGE_FLAG_SOURCE).new
-	for file in eco/edge_flag/*.patch; do \
-	  patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(EDGE_FLAG_SOURCE).new < $$file || exit 1; \
-	done
-	rm -rf $(EDGE_FLAG_SOURCE).new/tests/cases
-	$(PYTHON_EXE) $(EDGE_FLAG_SOURCE).new/model/gen_cases.py $(EDGE_FLAG_SOURCE).new/tests/cases
-	$(PYTHON_EXE) scripts/copy_design_json.py design.json $(EDGE_FLAG_SOURCE) $(EDGE_FLAG_SOURCE).new/design.json
-	if diff -rq -x __pycache__ $(EDGE_FLAG_SOURCE).new $(EDGE_FLAG_SOURCE) > /dev/null 2>&1; then \
-	  rm -rf $(EDGE_FLAG_SOURCE).new; \
-	else \
-	  rm -rf $(EDGE_FLAG_SOURCE) && mv $(EDGE_FLAG_SOURCE).new $(EDGE_FLAG_SOURCE); \
-	fi
+	$(call patched_source,$(EDGE_FLAG_SOURCE),$(sort $(wildcard eco/edge_flag/*.patch)))
 
 EDGE_FLAG_CONFIG := signoff/$(DESIGN)_edge_flag.toml
 
@@ -475,18 +502,28 @@ low-power-eco-markers: low-power-eco
 # stage and the leaves balanced together and once more on global-route wires, after which no stage
 # changes the clock network. Every stage runs in build/balanced from release 1.1's final database,
 # with its function and sources. The route and final stages are the shared ones.
-BALANCED := build/balanced
-BALANCED_CONFIG := signoff/$(DESIGN)_balanced.toml
+BALANCED ?= build/balanced
+BALANCED_CONFIG ?= signoff/$(DESIGN)_balanced.toml
+# The chain's start: its folder, the target that makes it, the placed database, its scan chain report
+# and the hash of its stage, the sources of its function, and the floorplan that its checks compare.
+BALANCED_START ?= $(EDGE_FLAG)
+BALANCED_START_TARGET ?= edge-flag-final
+BALANCED_START_DATABASE ?= $(EDGE_FLAG)/final/$(DESIGN).odb
+BALANCED_START_CHAINS ?= $(EDGE_FLAG)/eco/scan_chains.txt
+BALANCED_START_HASH ?= $(EDGE_FLAG)/final/inputs.sha256
+BALANCED_SOURCE ?= $(EDGE_FLAG_SOURCE)
+BALANCED_FLOORPLAN ?= $(BUILD)/floorplan/$(DESIGN).odb
 
 .PHONY: balanced-cts balanced-grt balanced-route balanced-eco balanced-final balanced-views \
 	balanced-signoff-run balanced-scan-check balanced-vt-mix balanced-check-final balanced-rf-port-slack \
 	balanced-views-check balanced-clock-report balanced-hold-buffers balanced-eco-markers balanced-clock-stages balanced-estimates \
 	balanced-clock-frozen
 
-balanced-cts: edge-flag-final
+balanced-cts: $(BALANCED_START_TARGET)
 	$(call run_stage_in,$(BALANCED)/cts,balanced-cts,$(BALANCED)/cts/$(DESIGN).odb,\
-	  $(call stage_inputs,balanced_cts) scripts/rf_port_slack.tcl $(SDC) $(EDGE_FLAG)/final/inputs.sha256,\
-	  env BUILD_DIR=$(BALANCED) START_DIR=$(EDGE_FLAG) $(OPENROAD) flow/$(DESIGN)/balanced_cts.tcl)
+	  $(call stage_inputs,balanced_cts) scripts/rf_port_slack.tcl $(SDC) $(BALANCED_START_HASH),\
+	  env BUILD_DIR=$(BALANCED) START_DATABASE=$(BALANCED_START_DATABASE) START_CHAINS=$(BALANCED_START_CHAINS) \
+	    $(OPENROAD) flow/$(DESIGN)/balanced_cts.tcl)
 
 balanced-grt: balanced-cts
 	$(call run_stage_in,$(BALANCED)/grt,balanced-grt,$(BALANCED)/grt/$(DESIGN).odb,\
@@ -521,7 +558,8 @@ BALANCED_CHECKS := balanced-scan-check balanced-vt-mix balanced-check-final bala
 	balanced-views-check balanced-clock-report balanced-hold-buffers balanced-eco-markers balanced-clock-frozen
 
 balanced-signoff-run: balanced-views
-	signoff run $(BALANCED_CONFIG) -D build=$(BALANCED) -D start=$(EDGE_FLAG) -D source=$(EDGE_FLAG_SOURCE) -j 4 $(if $(RECORD),--record)
+	signoff run $(BALANCED_CONFIG) -D build=$(BALANCED) -D start=$(BALANCED_START) -D source=$(BALANCED_SOURCE) -j 4 \
+	  $(if $(RECORD),--record)
 
 balanced-scan-check: balanced-final
 	bash scripts/scan_shift_check.sh $(BALANCED)/final/$(DESIGN).odb $(BALANCED)/cts/scan_chains.txt $(BALANCED)/scan_shift
@@ -531,7 +569,7 @@ balanced-vt-mix: balanced-final
 
 balanced-check-final: balanced-final
 	BUILD_DIR=$(BALANCED) DATABASE=$(BALANCED)/final/$(DESIGN).odb \
-	  FLOORPLAN_DATABASE=$(BUILD)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
+	  FLOORPLAN_DATABASE=$(BALANCED_FLOORPLAN) $(OPENROAD) scripts/check_floorplan.tcl
 
 balanced-rf-port-slack: balanced-final
 	DATABASE=$(BALANCED)/final/$(DESIGN).odb SPEF=$(BALANCED)/final/$(DESIGN).spef CLOCK_TREE_BUILT=1 \
@@ -591,3 +629,101 @@ balanced-estimates: balanced-grt
 	DATABASE=$(BALANCED)/grt/$(DESIGN).odb SPEF=$(BALANCED_GRT_SPEF) \
 	  $(OPENROAD) scripts/power_estimate.tcl > $(BALANCED)/estimates/power.txt
 	tail -n 12 $(BALANCED)/estimates/*.txt
+
+# RELEASE 1.4: REGISTER PORT FIELDS
+# Release 1.3 with the register port's access fields taken at the edge that takes the request. Its
+# sources are release 1.1's patched copy with the patches of eco/cfg_hold/ applied after those of
+# eco/edge_flag/. The layout is a new run: release 1.0's stages from synthesis to global route place
+# the mended function in build/cfg_hold_start, and release 1.3's stages build the clock network, hold
+# repair and route on that placement in build/cfg_hold. Its balanced-* targets run as cfg-hold-*.
+CFG_HOLD := build/cfg_hold
+CFG_HOLD_START := build/cfg_hold_start
+CFG_HOLD_SOURCE := $(CFG_HOLD)/source
+CFG_HOLD_CONFIG := signoff/$(DESIGN)_cfg_hold.toml
+CFG_HOLD_VARS := BALANCED=$(CFG_HOLD) BALANCED_CONFIG=$(CFG_HOLD_CONFIG) BALANCED_START=$(CFG_HOLD_START) \
+	BALANCED_START_TARGET=cfg-hold-start BALANCED_START_DATABASE=$(CFG_HOLD_START)/grt/$(DESIGN).odb \
+	BALANCED_START_CHAINS=$(CFG_HOLD_START)/cts/scan_chains.txt BALANCED_START_HASH=$(CFG_HOLD_START)/grt/inputs.sha256 \
+	BALANCED_SOURCE=$(CFG_HOLD_SOURCE) BALANCED_FLOORPLAN=$(CFG_HOLD_START)/floorplan/$(DESIGN).odb
+# Release 1.0's stages on the copy, with their own build folder and netlist.
+CFG_HOLD_START_VARS := BUILD=$(CFG_HOLD_START) NETLIST=$(CFG_HOLD_START)/synth/$(DESIGN).v \
+	DESIGN_JSON=$(CFG_HOLD_SOURCE)/design.json
+
+.PHONY: cfg-hold-source cfg-hold-source-locked cfg-hold-start cfg-hold-bench cfg-hold-reset-check \
+	cfg-hold-utilization cfg-hold-place cfg-hold-early cfg-hold-check cfg-hold-check-faults-early \
+	cfg-hold-check-faults-final
+
+cfg-hold-source:
+	@mkdir -p $(CFG_HOLD)
+	flock $(CFG_HOLD)/source.lock $(MAKE) --no-print-directory cfg-hold-source-locked
+
+cfg-hold-source-locked:
+	$(call patched_source,$(CFG_HOLD_SOURCE),$(sort $(wildcard eco/edge_flag/*.patch)) \
+	  $(sort $(wildcard eco/cfg_hold/*.patch)))
+
+# Synthesis, floorplan, power grid, placement, stitch, tree and global route of release 1.0's flow. The
+# chain of 1.3 keeps the placement and the chain order, and builds the clock network and hold repair anew.
+cfg-hold-start: cfg-hold-source
+	$(MAKE) --no-print-directory $(CFG_HOLD_START_VARS) grt
+
+cfg-hold-place: cfg-hold-source
+	$(MAKE) --no-print-directory $(CFG_HOLD_START_VARS) place
+
+cfg-hold-early: cfg-hold-place
+	signoff run $(CFG_HOLD_CONFIG) -D build=$(CFG_HOLD) -D start=$(CFG_HOLD_START) -D source=$(CFG_HOLD_SOURCE) \
+	  --early $(CFG_HOLD_START)/place/$(DESIGN).odb
+
+cfg-hold-check: cfg-hold-place
+	BUILD_DIR=$(CFG_HOLD_START) DATABASE=$(CFG_HOLD_START)/place/$(DESIGN).odb \
+	  FLOORPLAN_DATABASE=$(CFG_HOLD_START)/floorplan/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
+
+cfg-hold-bench: cfg-hold-source
+	signoff run $(CFG_HOLD_CONFIG) -D source=$(CFG_HOLD_SOURCE) --only design,bench,coverage,mutants -j 4 \
+	  --out build/signoff-cfg-hold-bench
+
+# The cut test of eco/cfg_hold/02_bench.patch on a copy without the bridge's mend, where it must fail.
+# Every report has to come from the cuts, and a build or case fault fails the target.
+CFG_HOLD_UNMENDED := build/cfg_hold_unmended
+CFG_HOLD_UNMENDED_SOURCE := $(CFG_HOLD_UNMENDED)/source
+
+.PHONY: cfg-hold-unmended-source cfg-hold-unmended-bench
+cfg-hold-unmended-source:
+	$(call patched_source,$(CFG_HOLD_UNMENDED_SOURCE),$(sort $(wildcard eco/edge_flag/*.patch)) \
+	  $(filter-out eco/cfg_hold/01_rtl.patch,$(sort $(wildcard eco/cfg_hold/*.patch))))
+
+cfg-hold-unmended-bench: cfg-hold-unmended-source
+	@mkdir -p $(CFG_HOLD_UNMENDED)/bench
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --top-module psm_tb --Mdir $(CFG_HOLD_UNMENDED)/bench/obj -o bench \
+	  tb/models/icg_model.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x28.sv \
+	  $$($(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(CFG_HOLD_UNMENDED_SOURCE)/design.json'))['files']))") \
+	  $(CFG_HOLD_UNMENDED_SOURCE)/tb/psm_tb.sv > $(CFG_HOLD_UNMENDED)/bench/compile.log 2>&1
+	$(CFG_HOLD_UNMENDED)/bench/obj/bench +test=cfg_cut +cases=$(CFG_HOLD_UNMENDED_SOURCE)/tests/cases \
+	  +period_ns=0.943 > $(CFG_HOLD_UNMENDED)/bench/cfg_cut.log 2>&1; \
+	grep "^BENCH" $(CFG_HOLD_UNMENDED)/bench/cfg_cut.log; \
+	log=$(CFG_HOLD_UNMENDED)/bench/cfg_cut.log; \
+	if grep -q "^BENCH PASS" $$log; then \
+	  echo "cfg-hold-unmended-bench: FAIL, cfg_cut passes without the bridge's mend"; exit 1; \
+	elif ! grep -q "^BENCH FAIL cfg_cut at .* cut [0-9]" $$log; then \
+	  echo "cfg-hold-unmended-bench: FAIL, no cut reported, see $$log"; exit 1; \
+	elif grep "^BENCH FAIL cfg_cut at" $$log | grep -qv " cut [0-9]"; then \
+	  echo "cfg-hold-unmended-bench: FAIL, a report outside the cuts, see $$log"; exit 1; \
+	fi; \
+	echo "cfg-hold-unmended-bench: PASS, cfg_cut fails without the bridge's mend"
+
+cfg-hold-reset-check: cfg-hold-source
+	bash scripts/reset_x_check.sh $(CFG_HOLD_SOURCE)/rtl $(CFG_HOLD)/reset_x
+
+cfg-hold-utilization: cfg-hold-start
+	tclsh scripts/utilization.tcl $(CFG_HOLD_START)/synth/$(DESIGN).stat.json
+
+# Every other step of 1.4 is release 1.3's target on 1.4's folders: cfg-hold-route makes balanced-route
+# with them, and so on.
+cfg-hold-%:
+	$(MAKE) --no-print-directory $(CFG_HOLD_VARS) balanced-$*
+
+# The planted faults of the project's own checks, on 1.4's placed database and on its final database
+cfg-hold-check-faults-early: cfg-hold-place
+	bash tests/checks/run.sh $(CFG_HOLD_START) early
+
+cfg-hold-check-faults-final: cfg-hold-views
+	bash tests/checks/run.sh $(CFG_HOLD) final

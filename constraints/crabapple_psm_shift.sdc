@@ -9,9 +9,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# Shift mode: every flop takes its scan input, every clock gate is open, and the reset pins drive the
-# domains directly.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: scan_mode holds, and the reset pins drive the domains directly. scan_en is left free, so
+# that its paths to the SE pin of every scan flop and the test enable of every clock gate are timed
+# against its port budget (CORE PORTS below); the capture paths that it selects are timed at the
+# shift period with them.
 set_case_analysis 1 [get_ports scan_mode]
 
 # DERATES

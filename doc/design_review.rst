@@ -156,11 +156,15 @@ every bench run named here passed on the RTL and on both netlists.
        and write 0, and all later bands are dropped.
      - serious
      - The address, write enable and write data registers have no reset and
-       load only when a new request starts, so they are stable for the whole
-       access.
+       load only at the ``cfg_clk`` edge that takes the rise of ``cfg_req``, so
+       they are stable for the whole access. Up to release 1.3 they loaded one
+       edge later, when the request started, and a host reset with the port in
+       that cycle could change the access (mended in release 1.4).
      - ``test=cfg_reset`` (96 placements of a ``cfg_clk`` reset against the
        end of the core's post-reset wait with a write pending; every register
-       is read back, and both outcomes are seen)
+       is read back, and both outcomes are seen). From release 1.4 the same
+       run also cuts a request in its first cycle at 15 placements of the
+       reset (``test=cfg_cut`` runs that sweep alone).
 
 The runs ``test=ties``, ``test=flags`` and ``test=extremes`` cover the search
 function and the flag, and answer no finding.

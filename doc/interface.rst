@@ -12,6 +12,8 @@ the design specification.
 This specification describes release 1.1, which adds one control bit
 (``EDGE_FLAG``) to release 1.0. Text that differs from release 1.0 is marked
 (release 1.1), and section Release 1.0 gives what that release does instead.
+Releases 1.2 to 1.4 have the function of release 1.1, except where text is
+marked (release 1.4).
 
 
 Ports
@@ -226,17 +228,20 @@ expects a new band.
 
 * A beat with band start, taken in SYNC or where a new band is expected, starts
   a band when it is a valid band start and ``BAND_TILES`` is not 0.
-  ``BAND_TILES`` and ``SAD_THRESHOLD``, with ``EDGE_FLAG`` (release 1.1), are
-  copied for the band at that beat.
   Otherwise the beat adds 1 to ``DISCARD_COUNT`` (a band dropped for
   ``BAND_TILES`` = 0 is counted this way), it is dropped, and the input goes to
   SYNC.
-* In SYNC, ``s_axis_tready`` is high whenever the slot of the next block is
-  free. Beats without band start are dropped and not counted, except for the
+* A band starts, and ``STATUS[0]`` falls, when its band-start beat leaves the
+  input's registers and takes its slot. ``BAND_TILES`` and ``SAD_THRESHOLD``,
+  with ``EDGE_FLAG`` (release 1.1), are those in force when that beat was
+  taken.
+* In SYNC, beats without band start are dropped and not counted, except for the
   first beat after a core reset (see below).
-* In BAND, ``s_axis_tready`` falls while the input waits for a free block slot
-  or for a shot buffer or luma buffer that the search or the realigner is using.
-  No beat is lost or reordered by these stalls.
+* A beat waits in the input's registers for a free block slot, or for a shot
+  buffer or luma buffer that the search or the realigner is using. In SYNC only
+  a band-start beat waits. The input takes two beats into its port and skid
+  registers before ``s_axis_tready`` falls, in SYNC as in BAND. No beat is
+  lost or reordered by these stalls.
 
 A band whose blocks 0 to N all arrive gives tiles 0 to N-1.
 
@@ -320,8 +325,8 @@ Search function. A shot is flagged in either of these cases:
 
 The flag of a tile is the OR of the flags of its shots 1 to 3. It is sent in
 ``m_axis_tuser[0]``, kept in ``LAST_VECTORS`` and counted by ``FLAG_COUNT``.
-The threshold and ``EDGE_FLAG`` of a band are the values copied at its band
-start (section Input stream).
+The threshold and ``EDGE_FLAG`` of a band are the values in force when its
+band-start beat was taken (section Input stream).
 
 The second term marks a tile whose best match lies on the edge of the search
 range (release 1.1). The true shift of such a tile may lie beyond the range, so
@@ -337,7 +342,9 @@ The register port uses a four-phase handshake on ``cfg_clk``.
 
 1. The host drives ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` and raises
    ``cfg_req``.
-2. It holds them until it sees ``cfg_ack`` high, then lowers ``cfg_req``.
+2. It holds ``cfg_req`` high until it sees ``cfg_ack`` high, then lowers it.
+   ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` must be stable at edge 0
+   (section Timing).
 3. The block lowers ``cfg_ack`` after it sees ``cfg_req`` low.
 4. The host may start a new request once it sees ``cfg_ack`` low.
 
@@ -347,19 +354,24 @@ value is not specified. Each access is acknowledged once.
 Timing
 ------
 
+Edge 0 is the ``cfg_clk`` edge that first samples ``cfg_req`` high. At edge 0
+the bridge takes the address, write enable and write data together with the
+request bit, and it holds them, without reset, until the request level of that
+access has fallen (release 1.4). A host may therefore let go of these pins after
+edge 0, for instance when it is reset with the port, without changing the
+access. Releases 1.0 to 1.3 take them one edge later, when the request starts,
+so there the host must hold them until it sees ``cfg_ack`` high.
+
 The bridge starts a request when its port register holds ``cfg_req`` high, the
 bridge is idle and the acknowledge level returned from the core is low. At that
-edge it loads the address, write enable and write data, which have no reset and
-are not loaded again until the next request starts, and raises its request
-level. The core side performs the access at most five ``clk`` edges later (two
-synchronizer stages, one more if the first stage resolves late, a decode stage
-and the access edge) and raises its acknowledge level together with the read
-data. Because five ``clk`` periods (4.7 ns) are shorter than one ``cfg_clk``
-period, the first ``cfg_clk`` synchronizer stage takes the acknowledge one or
-two edges after the start. The second stage and the ``cfg_ack`` port register
-follow.
+edge, edge 1 at the earliest, it raises its request level. The core side
+performs the access at most five ``clk`` edges later (two synchronizer stages,
+one more if the first stage resolves late, a decode stage and the access edge)
+and raises its acknowledge level together with the read data. Because five
+``clk`` periods (4.7 ns) are shorter than one ``cfg_clk`` period, the first
+``cfg_clk`` synchronizer stage takes the acknowledge one or two edges after the
+start. The second stage and the ``cfg_ack`` port register follow.
 
-Counting the ``cfg_clk`` edge that first samples ``cfg_req`` high as edge 0,
 ``cfg_ack`` rises after edge 4, and no later than after edge 5, when the bridge
 is idle and the core is outside its post-reset wait. A write takes effect and a
 read samples its register at the core edge of the access. ``cfg_ack`` falls
@@ -369,6 +381,10 @@ The cfg side lowers its request level when it sees the acknowledge, without
 waiting for the host. The core lowers its acknowledge level when it sees the
 request level low. A new request waits in the bridge until that low level has
 returned.
+
+These rules need 5 Tc < Tg, and the 24-cycle wait after a core reset needs
+4 Tg <= 22 Tc, with Tc and Tg the ``clk`` and ``cfg_clk`` periods. Both hold at
+the rated periods (Tg = 5.3 Tc).
 
 
 Register map
@@ -392,14 +408,14 @@ Register map
      - ``BAND_TILES``
      - RW
      - 0
-     - [9:0] tiles per band, copied at each band start. 0 drops bands.
+     - [9:0] tiles per band, taken with each band-start beat. 0 drops bands.
    * - 0x08
      - ``SAD_THRESHOLD``
      - RW
      - 0xFFFF
      - [15:0] threshold of the SAD term of the tile flag, [16] ``EDGE_FLAG``
-       (release 1.1), 1 to add the edge term. Both are copied at each band
-       start.
+       (release 1.1), 1 to add the edge term. Both are taken with each
+       band-start beat.
    * - 0x0C
      - ``STATUS``
      - RO
@@ -420,7 +436,10 @@ Register map
      - RO, WC
      - 0
      - [15:0] framing errors, band starts that start no band (also for
-       ``BAND_TILES`` = 0) and a partial band after a core reset
+       ``BAND_TILES`` = 0) and a partial band after a core reset. A beat's
+       error is counted in the cycle after the beat leaves the input's
+       registers, which can be many cycles after it was taken while the input
+       waits.
    * - 0x1C
      - ``LAST_VECTORS``
      - RO
@@ -434,12 +453,13 @@ registers these are ``BAND_TILES`` [31:10] and ``SAD_THRESHOLD`` [31:17]
 multiples of 4, read 0 and ignore writes.
 
 * ``STATUS`` shows the state of the block when it is read. After a core reset it
-  reads 0x3 until the first beat with band start is taken.
-* The counters wrap around at their width. ``TILE_COUNT`` and ``FLAG_COUNT``
-  count at the beat with ``m_axis_tlast`` that is taken.
-* ``LAST_VECTORS`` is loaded when the tlast beat of a tile is taken. Its fields
-  are vx1 [2:0], vy1 [5:3], vx2 [8:6], vy2 [11:9], vx3 [14:12], vy3 [17:15],
-  each in 3-bit two's complement, and the flag [18].
+  reads 0x3 until the first band starts.
+* The counters wrap around at their width.
+* ``TILE_COUNT``, ``FLAG_COUNT`` and ``LAST_VECTORS`` change in the ``clk``
+  cycle after the tlast beat of a tile is taken.
+* The fields of ``LAST_VECTORS`` are vx1 [2:0], vy1 [5:3], vx2 [8:6],
+  vy2 [11:9], vx3 [14:12], vy3 [17:15], each in 3-bit two's complement, and
+  the flag [18].
 * The ``BAND_TILES`` and ``SAD_THRESHOLD`` registers read back the value last
   written, ``EDGE_FLAG`` included (release 1.1), not the copy that a band in
   flight uses.
@@ -449,12 +469,14 @@ Resets
 ======
 
 Both resets are asynchronous at the pins and synchronized inside, and both
-clocks must run while a reset is asserted. Each reset pin must be held low for
-at least four periods of its clock. The reset of a domain takes effect within
-four edges of its clock after the pin falls (two synchronizer stages, one more
-if the first stage resolves late, and the clearing edge). It ends at the first
-edge at which the synchronized reset is released. No port accepts a transfer
-while the logic behind it is in reset.
+clocks must run while a reset is asserted. Outside a reset either clock may
+stop, except ``cfg_clk`` in the 24-cycle wait after a core reset. The other
+domain waits for it. Each reset pin must be held low for at least four periods
+of its clock. The reset of a domain takes effect within four edges of its clock
+after the pin falls (two synchronizer stages, one more if the first stage
+resolves late, and the clearing edge). It ends at the first edge at which the
+synchronized reset is released. No port accepts a transfer while the logic
+behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +486,9 @@ while the logic behind it is in reset.
      - core reset alone (``rst_n``)
      - cfg reset alone (``cfg_rst_n``)
    * - ``s_axis_tready``
-     - Low during the reset. Beats taken before it falls are lost. After the
-       reset it rises in SYNC and beats are dropped until a valid band start.
+     - Low during the reset. Beats taken before it falls are lost. It rises at
+       the first ``clk`` edge after the reset ends, in SYNC, and beats are
+       dropped until a valid band start.
      - No effect.
    * - ``m_axis_tvalid`` and the output beat
      - Low during the reset, and a tile in progress is cut. After the reset the
@@ -535,9 +558,10 @@ Where requests meet
      - The read returns the value before the update.
    * - ``BAND_TILES`` or ``SAD_THRESHOLD`` (with ``EDGE_FLAG``, release 1.1)
        written while a band is in flight
-     - The band keeps the values copied at its band start. The new value takes
-       effect at the next band start. A write served in the cycle in which a
-       band-start beat is taken is not seen by that band.
+     - The band keeps the values in force when its band-start beat was taken.
+       The new value takes effect for the next band-start beat taken after the
+       write. A write served in the cycle in which a band-start beat is taken
+       is not seen by that band.
    * - a request pending through a core reset
      - If ``cfg_ack`` rises for it, which can happen up to the end of the
        window above, the access was performed before the reset (a write is then
@@ -545,10 +569,10 @@ Where requests meet
        once after the reset, with the post-reset value. An access is
        never returned as a mix of the two.
    * - a request pending through a cfg reset
-     - The access may or may not have been performed and is not acknowledged.
-       The core registers are not corrupted, because the address and write data
-       are held. A request still high when ``cfg_rst_n`` ends is served as a new
-       request.
+     - The request performs nothing or the access whose fields were on the pins
+       at its edge 0 (release 1.4), and it is not acknowledged. A request still
+       high when ``cfg_rst_n`` ends is served as a new request, with edge 0 the
+       first ``cfg_clk`` edge after the reset ends.
    * - input write and realigner read at one shot buffer
      - The realigner goes first. The input waits and ``s_axis_tready`` can fall.
    * - search read and input write at one luma buffer
@@ -564,9 +588,12 @@ Where requests meet
 Release 1.0
 ===========
 
-Release 1.0 stays in production. In it bit 16 of ``SAD_THRESHOLD`` is unused,
+Release 1.0 is replaced in production by release 1.4, which with
+``EDGE_FLAG`` at 0 behaves as release 1.0 at every port apart from the rules
+marked (release 1.4). In release 1.0 bit 16 of ``SAD_THRESHOLD`` is unused,
 so it reads 0 and ignores writes (unused bits [31:16]), and a shot is flagged
-by its SAD alone. Every other rule in this specification holds for both
-releases. Release 1.1 with ``EDGE_FLAG`` at 0 behaves exactly as release 1.0,
-bit for bit at every port. Software can tell the two apart by writing 1 to bit
-16 of ``SAD_THRESHOLD``, which reads back as 1 in release 1.1 only.
+by its SAD alone. Every other rule in this specification that is not marked
+(release 1.4) holds for both releases. Release 1.1 with ``EDGE_FLAG`` at 0
+behaves exactly as release 1.0, bit for bit at every port. Software can tell
+the two apart by writing 1 to bit 16 of ``SAD_THRESHOLD``, which reads back as
+1 in release 1.1 only.

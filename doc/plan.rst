@@ -16,8 +16,9 @@ the design behind it, its floorplan and its clocking.
 This document describes release 1.1, which adds the edge-of-range flag
 (``EDGE_FLAG``) to release 1.0 and is built as an ECO on the routed database
 of release 1.0 (section Release 1.1). Text that differs from release 1.0 is
-marked (release 1.1). Release 1.0 stays in production, and it is this design
-without the edge flag.
+marked (release 1.1). Release 1.4 is the release in production (section
+Release 1.4). It replaces releases 1.0 to 1.3, and with ``EDGE_FLAG`` at 0 it
+serves the users of release 1.0, which is this design without the edge flag.
 
 The search follows the motion estimator of "The Design of a Smart Imaging Core
 for Automotive and Consumer Applications: A Case Study" (section 5, Motion
@@ -328,8 +329,9 @@ cleared only by a core reset. Block b uses slot s = b mod 4 in all memories. A
 slot has two busy bits. ``raw_busy`` covers the shot buffers and is cleared by
 the realigner. ``luma_busy`` covers the luma buffers and is cleared by the
 search. The input allocates block b at its first beat, and only when both busy
-bits of slot s are 0. Until then ``s_axis_tready`` is low. Allocation sets both
-bits and clears the slot tags.
+bits of slot s are 0. Until then the beat waits in the input's registers, which
+take one more beat before ``s_axis_tready`` falls. Allocation sets both bits and
+clears the slot tags.
 
 Credits are not derived from tile numbers, because a band of N tiles has N+1
 blocks and the two counts drift apart at each band change.
@@ -515,9 +517,9 @@ overlaps the end of the load: reference row r of shot 1 needs window pair
 floor((r+6)/2) at search cycle 7r, and pairs 3 to 6 of shot 1 are complete at
 beats 54, 70, 85 and 97 of the block.
 
-The sustained run measures a period of 225 to 227 cycles for the tile that opens
-a band, so a band change costs C = 58 cycles over T. For bands of N tiles the
-average period is
+In long bands the sustained run measures a period of 225 to 227 cycles for the
+tile that opens a band, so a band change costs C = 58 cycles over T. For bands
+of 3 to 16 tiles the average period is
 
     T_band(N) = T + C / N = 168 + 58 / N
 
@@ -528,7 +530,7 @@ average period is
    * - N
      - cycles per tile
    * - 2
-     - 197
+     - 198
    * - 4
      - 182.5
    * - 8
@@ -538,8 +540,9 @@ average period is
 
 The requirement of 192 cycles holds for N >= 3. In a band of one tile both blocks
 of each band wait for slots that the previous tile frees, so such bands run well
-below the rate and are used for correctness only. A band of two tiles also
-misses 192 on its own. A long image row is sent as long bands.
+below the rate and are used for correctness only. In bands of two the opening
+tile takes up to 229 cycles, so such bands also miss 192. A long image row is
+sent as long bands.
 
 The sustained run of the testbench (``test=workload``) measures the rate. It
 sends four bands of 8 tiles with three band changes, the fetcher always valid
@@ -589,8 +592,8 @@ level handshake.
      - ``psm_sync``
    * - address, write enable, write data
      - cfg_clk to clk
-     - loaded at request start, held until the acknowledge returns, qualified by
-       the request level, no reset
+     - taken with the request, held until the request level falls, qualified
+       by the request level, no reset
    * - acknowledge level
      - clk to cfg_clk
      - ``psm_sync``
@@ -605,10 +608,10 @@ level handshake.
      - ``psm_sync``
 
 Crossing paths are bounded by a ``set_max_delay`` of one ``clk`` period with
-hold cut. The address and write data change at the same ``cfg_clk`` edge as the
-request level and are used no earlier than two ``clk`` edges later, and the read
-data change with the acknowledge level. A bound of one ``clk`` period keeps each
-of them ahead of its qualifier.
+hold cut. The address and write data change no later than the ``cfg_clk`` edge
+that raises the request level and are used no earlier than two ``clk`` edges
+after it, and the read data change with the acknowledge level. A bound of one
+``clk`` period keeps each of them ahead of its qualifier.
 
 The cfg side lowers its request level as soon as it sees the acknowledge level,
 without waiting for the host to lower ``cfg_req``. A core reset after that point
@@ -629,8 +632,10 @@ be a scan flop. Datapath flops have no reset.
   qualifies. After the reset the core side serves no request for 24 ``clk``
   cycles, and the input drops beats until a band start.
 * A ``cfg_clk`` reset alone clears only the cfg side of the bridge. The core
-  registers keep their values, and the held address and write data keep theirs,
-  so an access that the core is performing is not corrupted.
+  registers keep their values. The held address and write data change no
+  earlier than one ``cfg_clk`` period after the request level falls, when the
+  core no longer loads them, so an access that the core is performing is not
+  corrupted.
 
 The port behaviour during and after each reset, the window in which ``cfg_ack``
 can still rise after ``rst_n`` falls and the derivation of the 24-cycle wait are
@@ -1394,3 +1399,47 @@ leaf at the top of their ladders, and the route may add to it as it did to
 where the same ratio gives about 5.54 mW for the clock network and 61.9 mW
 for the block, just over the clock goal of 5.5 and over the block's 61.5; the clock
 network is larger than 1.2's (gate copies, delay buffers and splits).
+
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with one mend in the register port. Releases 1.0
+to 1.3 load the held address, write enable and write data at the edge that
+starts a request, one ``cfg_clk`` edge after the port register takes the rise
+of ``cfg_req``. A host that is reset with the port in that cycle lets go of its
+pins, and the request that the reset cuts can then perform whatever the pins
+hold at the later edge, a write to any register included. In release 1.4 the
+hold registers load at the edge that takes the rise of ``cfg_req``, whenever
+the request level of the previous access is low, and stay until the request
+level of their own access has fallen (interface specification, section
+Timing). The change is the enable of the hold registers' clock gate
+(``take`` in place of ``start``), with no register added. The bench run
+``test=cfg_reset`` ends with a sweep that places a ``cfg_clk`` reset across the
+period before and after the edge that takes a read request, with the host
+driving a write of another register after it, and reads every register back
+(``test=cfg_cut`` runs the sweep alone). Without the mend the sweep fails.
+
+The other crossing fields were checked for the same pattern. The core's
+access fields load from the hold registers at the edge that sees the
+synchronized request level, the read data register loads at the edge that
+raises the acknowledge level, and ``cfg_rdata`` loads at the edge that raises
+``cfg_ack``. Each is taken at the same edge as the level that qualifies it or
+earlier.
+
+Layout of release 1.4
+---------------------
+
+The layout is a new run, not an ECO. Release 1.0's stages from synthesis to
+global route place the mended function (release 1.1's patched RTL with the
+mend) on release 1.0's floorplan, outline and pins, and release 1.3's stages
+strip that database to its placed logic cells and build the clock network,
+hold repair, route and ECO of section Clocking of release 1.3 on it. The
+netlist carries the edge flag from synthesis, so release 1.1's ECO stage is
+not part of this layout, while its patches still make the copy of the
+sources. The LEF must equal release 1.0's.
+
+The shift mode of sign-off leaves ``scan_en`` free, so that its paths to the
+scan flops and to the test enables of the clock gates are timed against its
+port budget of 40% of the 5 ns shift period at SS and FF. The flow repairs
+hold on those paths in mission mode, where it frees the enable too.

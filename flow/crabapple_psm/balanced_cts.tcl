@@ -11,7 +11,9 @@ source flow/crabapple_psm/setup.tcl
 source flow/crabapple_psm/scan.tcl
 
 begin_stage cts
-set start_dir $::env(START_DIR)
+# The placed database that the chain starts from, and the scan chain report of its chain order
+set start_database $::env(START_DATABASE)
+set start_chains $::env(START_CHAINS)
 
 # RELEASE 1.3
 # The tree of release 1.2 with the gate stage and the leaves balanced together, the upper tree's
@@ -20,9 +22,10 @@ set start_dir $::env(START_DIR)
 # release 1.3.
 
 # START
-# Release 1.1's final database, down to its placed cells: fill, wiring, the clock network and the
-# hold buffers go. Every other cell stays where it is.
-read_db $start_dir/final/$design.odb
+# A placed database, down to its placed cells: fill, wiring, the clock network and the hold buffers
+# go. Every other cell stays where it is. Release 1.3 starts from release 1.1's final database, and
+# release 1.4 from the global route database of its own placement, made by release 1.0's stages.
+read_db $start_database
 set block [ord::get_db_block]
 prepare_design
 release_scan_enable
@@ -208,8 +211,8 @@ set rule [create_clock_rule clock_tree {M4 M5 M6 M7}]
 assign_clock_rule $rule {clk cfg_clk}
 
 # CHAIN ORDER
-# The chains keep release 1.1's order, and so its report.
-file copy -force $start_dir/eco/scan_chains.txt [stage_report cts scan_chains.txt]
+# The chains keep the start's order, and so its report.
+file copy -force $start_chains [stage_report cts scan_chains.txt]
 
 # REPAIR
 # As after the tree of release 1.0, with held cells sized only where they stand and no buffer of

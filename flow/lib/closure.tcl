@@ -1,8 +1,9 @@
 # CONSTRAINTS
 # From scan stitching on, the flow times the shift paths in mission mode as well: scan enable is
 # freed from its case analysis, so its buffer tree is built and the shift paths get hold repair.
-# Setup from the enable is cut in the flow alone: in mission mode the enable is constant, and in
-# shift mode its paths have the 5 ns period that sign-off checks with the shift constraints.
+# Setup from the enable is cut in the flow alone: in mission mode the enable is constant, and the
+# shift constraints, which leave it free, time its paths to the scan flops and the clock gates'
+# test enables against its port budget of 40% of the 5 ns shift period.
 # scan_mode is freed too, but only so that repair sees the nets behind it: under its case analysis
 # the reset bypass gate drives a constant, and repair_design passed over its 420 ps slew (run
 # r07). It is static in every mode, so none of its paths is timed.
