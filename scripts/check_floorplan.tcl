@@ -2,7 +2,7 @@ source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/ports.tcl
 source flow/crabapple_psm/setup.tcl
-source flow/crabapple_psm/scan.tcl
+source [expr {[info exists ::env(SCAN_SETTINGS)] ? $::env(SCAN_SETTINGS) : "flow/crabapple_psm/scan.tcl"}]
 
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : [stage_file place odb]}]
 set floorplan_database [expr {[info exists ::env(FLOORPLAN_DATABASE)] ? $::env(FLOORPLAN_DATABASE) : [stage_file floorplan odb]}]
@@ -437,9 +437,40 @@ result routing_layers [expr {$layer_faults eq {}}] \
   "signals on $low_layer to $high_layer, [llength $layer_faults] faults [lrange $layer_faults 0 4]"
 
 # SCAN
+# The design specification's targets (section Modes and test)
+set specified_chains 24
+set specified_chain_length 450
+
+# Flow settings
+set chain_indices {}
+set plan_text {}
+foreach entry $scan_chains {
+  lassign $entry clock count first_index
+  for {set index $first_index} {$index < $first_index + $count} {incr index} {
+    lappend chain_indices $index
+  }
+  lappend plan_text "$count on $clock"
+}
+set expected_indices {}
+for {set index 0} {$index < $specified_chains} {incr index} {
+  lappend expected_indices $index
+}
+set settings_faults {}
+if {[llength $chain_indices] != $specified_chains} {
+  lappend settings_faults "scan_chains gives [llength $chain_indices] chains, not $specified_chains"
+} elseif {[lsort -integer $chain_indices] ne $expected_indices} {
+  lappend settings_faults "scan_chains does not number its chains 0 to [expr {$specified_chains - 1}] once each"
+}
+if {$scan_chain_limit > $specified_chain_length} {
+  lappend settings_faults "scan_chain_limit $scan_chain_limit is over $specified_chain_length"
+}
+result scan_settings [expr {$settings_faults eq {}}] \
+  "[llength $chain_indices] chains in the flow ([join $plan_text {, }]) of at most $scan_chain_limit flops,\
+    target $specified_chains of at most $specified_chain_length, [llength $settings_faults] faults $settings_faults"
+
+# Scan flops
 set plain {}
 set flops 0
-set stitched 0
 foreach instance [$block getInsts] {
   set master [$instance getMaster]
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
@@ -450,28 +481,37 @@ foreach instance [$block getInsts] {
     lappend plain [$instance getName]
   }
 }
-set first_scan_in [[$block findBTerm scan_in\[0\]] getNet]
-if {$first_scan_in ne "NULL" && [scan_inputs_on [buffered_fanout $first_scan_in]] ne {}} {
-  set stitched 1
+set stitched_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]] && [$bterm getNet] ne "NULL"
+      && [scan_inputs_on [buffered_fanout [$bterm getNet]]] ne {}} {
+    lappend stitched_inputs [$bterm getName]
+  }
 }
+set stitched [expr {[llength $stitched_inputs] > 0}]
 result scan_flops [expr {$plain eq {} && $flops > 0}] "$flops flops, [llength $plain] without scan on $scan_enable_port [lrange $plain 0 4]"
 
 # The chains are stitched after placement, so only a routed database must have them.
 if {$stitched == 0 && $routed_nets == 0} {
-  puts "NOTE chains                  not stitched yet: scan_in\[0\] reaches no scan input"
+  puts "NOTE chains                 not checked: no scan input port reaches a scan flop, so the chains are not stitched\
+    in this database and only the flow's settings were held to the targets"
 } elseif {$stitched == 0} {
-  result chains 0 "scan_in\[0\] reaches no scan input in a routed database"
+  result chains 0 "no scan input port reaches a scan flop in a routed database"
 } else {
   set chain_faults {}
+  if {[llength $stitched_inputs] != $specified_chains} {
+    lappend chain_faults "[llength $stitched_inputs] scan input ports start a chain"
+  }
   set lengths {}
-  for {set chain 0} {$chain < 24} {incr chain} {
-    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  for {set chain 0} {$chain < $specified_chains} {incr chain} {
+    set scan_in [$block findBTerm scan_in\[$chain\]]
+    set net [expr {$scan_in eq "NULL" ? "NULL" : [$scan_in getNet]}]
     set scan_out [$block findBTerm scan_out\[$chain\]]
     set length 0
     set clock ""
     set last ""
     set ended 0
-    while {$net ne "NULL" && $length <= $scan_chain_limit + 1} {
+    while {$net ne "NULL" && $length <= $specified_chain_length + 1} {
       set fanout [buffered_fanout $net]
       set ports {}
       foreach item $fanout {
@@ -497,7 +537,7 @@ if {$stitched == 0 && $routed_nets == 0} {
     }
     lappend lengths $length
     set want_clock [expr {$chain == 23 ? "cfg_clk" : "clk"}]
-    if {$length == 0 || $length > $scan_chain_limit || $clock ne $want_clock} {
+    if {$length == 0 || $length > $specified_chain_length || $clock ne $want_clock} {
       lappend chain_faults "chain $chain: $length flops on '$clock'"
     }
     if {!$ended} {
@@ -512,7 +552,9 @@ if {$stitched == 0 && $routed_nets == 0} {
   if {$total != $flops} {
     lappend chain_faults "$total of $flops flops are on a chain"
   }
-  result chains [expr {$chain_faults eq {}}] "24 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, [llength $chain_faults] faults [lrange $chain_faults 0 3]"
+  result chains [expr {$chain_faults eq {}}] \
+    "[llength $stitched_inputs] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
+      target $specified_chains of at most $specified_chain_length, [llength $chain_faults] faults [lrange $chain_faults 0 3]"
 }
 
 puts "$failures floorplan checks failed"

@@ -12,7 +12,7 @@ shift
 design=crabapple_psm
 faults=${FAULTS_DIR:-build/check-faults}
 openroad="openroad -no_init -exit"
-early_cases="reset_x utilization vt_mix floorplan_macro floorplan_pin rf_port_slack rf_port_far_address"
+early_cases="reset_x utilization vt_mix floorplan_macro floorplan_pin floorplan_chain_count floorplan_chain_limit rf_port_slack rf_port_far_address"
 final_cases="scan_clock clock_no_tree clock_skew floorplan_port_register floorplan_keepout_wire floorplan_signal_layer views_pin views_obstruction views_port_direction views_clock_pin views_port_timing views_top_arc"
 
 # ENVIRONMENT AS MAKE SETS IT
@@ -182,6 +182,30 @@ case_floorplan_macro() {
 
 case_floorplan_pin() {
   floorplan_case floorplan_pin place "^FAIL pins .*m_axis_tvalid on the north edge" move_pin.tcl
+}
+
+# The placed database stays as built, and the check reads a copy of the flow's scan settings with
+# one setting changed.
+scan_settings_case() {
+  local name=$1 setting=$2 value=$3 pattern=$4
+  inputs_exist $name $placed_db $build/floorplan/$design.odb || return
+  clean_run check_floorplan_place "^0 floorplan checks failed" "^FAIL|checks failed|Error" \
+    env DATABASE=$placed_db $openroad scripts/check_floorplan.tcl
+  make_fault $name tclsh tests/checks/change_scan_setting.tcl flow/crabapple_psm/scan.tcl $faults/$name/scan.tcl \
+    $setting "$value" || return
+  run_logged $faults/$name/check.log env DATABASE=$placed_db SCAN_SETTINGS=$faults/$name/scan.tcl \
+    $openroad scripts/check_floorplan.tcl
+  judge $name $faults/$name/check.log "$pattern" "^[1-9][0-9]* floorplan checks failed"
+}
+
+case_floorplan_chain_count() {
+  scan_settings_case floorplan_chain_count scan_chains "{clk 22 0} {cfg_clk 1 22}" \
+    "^FAIL scan_settings +23 chains in the flow \(22 on clk, 1 on cfg_clk\) .* 1 faults \{?scan_chains gives 23 chains, not 24\}?$"
+}
+
+case_floorplan_chain_limit() {
+  scan_settings_case floorplan_chain_limit scan_chain_limit 451 \
+    "^FAIL scan_settings +24 chains in the flow .* of at most 451 flops, .* 1 faults \{?scan_chain_limit 451 is over 450\}?$"
 }
 
 rf_clean() {
