@@ -215,7 +215,8 @@ The project's checks on the final database
 ==========================================
 
 ``balanced-vt-mix`` passed (324 SLVT of 47,232 cells, 0.7%),
-``balanced-check-final`` passed every floorplan rule, ``balanced-rf-port-slack``,
+``balanced-check-final`` passed every floorplan rule, ``balanced-rf-port-slack``
+(worst read port lane 6, +242.8 ps),
 ``balanced-views-check``, ``balanced-hold-buffers`` (440 of at most 1,000) and
 ``balanced-clock-frozen`` (the global route, ECO and final databases equal to
 the snapshot after the last balance, 1,196 cells and 1,198 nets) passed.
@@ -459,3 +460,16 @@ What failed or went unchecked
 * The clock stage session reads hold at SS as -3.6 ps on the flow's SPEF with
   its own constraints; sign-off reads +2.2 ps at SS. The difference was not
   traced.
+
+
+Register file ports not recorded
+================================
+
+The exit criteria ask for the worst slack and cell area of every read port of
+the register file in the final run's record. Only the worst port was written
+down here (lane 6, +242.8 ps). The table of all seven ports is not given,
+because r19's final database no longer exists: its build folder was not on
+the machine when the register port mend of release 1.4 started, and making
+it again means routing releases 1.0, 1.1 and 1.3 from an empty build (about
+5.5 hours, run record r17's figures with r19's route). Run r20's record gives
+the table for release 1.4.
