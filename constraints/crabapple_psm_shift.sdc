@@ -62,11 +62,14 @@ set_output_delay {*}$config -min 0 $config_outputs
 
 # scan_en also reaches chain 23 and the bridge's clock gates. The tester drives it against both shift
 # clocks, so each domain's enable paths count from a delay on its own clock. The copy on the other clock
-# is cut there rather than held to the bridge's bound of one core period (CROSSINGS).
+# is held to one shift period in place of the bridge's bound of one core period (CROSSINGS), and its hold
+# is cut there with the bridge's.
 set_input_delay {*}$config -max $port_delay -add_delay [get_ports scan_en]
 set_input_delay {*}$config -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
-set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] \
+    -to [get_clocks cfg_clk]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks cfg_clk] -through [get_ports scan_en] \
+    -to [get_clocks clk]
 
 # RESETS
 # The tester holds both reset pins inactive through the shift, and scan_mode takes the domains' resets
