@@ -726,4 +726,5 @@ cfg-hold-check-faults-early: cfg-hold-place
 	bash tests/checks/run.sh $(CFG_HOLD_START) early
 
 cfg-hold-check-faults-final: cfg-hold-views
-	bash tests/checks/run.sh $(CFG_HOLD) final
+	FLOORPLAN_DATABASE=$(CFG_HOLD_START)/floorplan/$(DESIGN).odb CHAIN_REPORT=$(CFG_HOLD)/cts/scan_chains.txt \
+	  bash tests/checks/run.sh $(CFG_HOLD) final

@@ -28,6 +28,9 @@ PYTHON_EXE=${PYTHON_EXE:-python3}
 # with ideal clocks, so these settings are not taken from the caller.
 unset SPEF CLOCK_TREE_BUILT
 
+# A chain built on another's placement keeps its floorplan in the other's folder.
+export FLOORPLAN_DATABASE=${FLOORPLAN_DATABASE:-$build/floorplan/$design.odb}
+floorplan_db=$FLOORPLAN_DATABASE
 synth_netlist=$build/synth/$design.v
 synth_statistics=$build/synth/$design.stat.json
 placed_db=$build/place/$design.odb
@@ -167,7 +170,7 @@ floorplan_case() {
   local name=$1 stage=$2 pattern=$3 generator=$4
   local database=$build/$stage/$design.odb
   shift 4
-  inputs_exist $name $database $build/floorplan/$design.odb || return
+  inputs_exist $name $database $floorplan_db || return
   clean_run check_floorplan_$stage "^0 floorplan checks failed" "^FAIL|checks failed|Error" \
     env DATABASE=$database $openroad scripts/check_floorplan.tcl
   make_fault $name env SOURCE_DB=$database FAULT_DB=$faults/$name/$design.odb "$@" \
@@ -188,7 +191,7 @@ case_floorplan_pin() {
 # one setting changed.
 scan_settings_case() {
   local name=$1 setting=$2 value=$3 pattern=$4
-  inputs_exist $name $placed_db $build/floorplan/$design.odb || return
+  inputs_exist $name $placed_db $floorplan_db || return
   clean_run check_floorplan_place "^0 floorplan checks failed" "^FAIL|checks failed|Error" \
     env DATABASE=$placed_db $openroad scripts/check_floorplan.tcl
   make_fault $name tclsh tests/checks/change_scan_setting.tcl flow/crabapple_psm/scan.tcl $faults/$name/scan.tcl \
