@@ -513,6 +513,8 @@ BALANCED_START_CHAINS ?= $(EDGE_FLAG)/eco/scan_chains.txt
 BALANCED_START_HASH ?= $(EDGE_FLAG)/final/inputs.sha256
 BALANCED_SOURCE ?= $(EDGE_FLAG_SOURCE)
 BALANCED_FLOORPLAN ?= $(BUILD)/floorplan/$(DESIGN).odb
+# Settings of the route stage: release 1.4 takes the clock rule off its leaf nets where their slew allows.
+BALANCED_ROUTE_ENV ?=
 
 .PHONY: balanced-cts balanced-grt balanced-route balanced-eco balanced-final balanced-views \
 	balanced-signoff-run balanced-scan-check balanced-vt-mix balanced-check-final balanced-rf-port-slack \
@@ -533,7 +535,7 @@ balanced-grt: balanced-cts
 balanced-route: balanced-grt
 	$(call run_stage_in,$(BALANCED)/route,balanced-route,$(BALANCED)/route/$(DESIGN).odb,\
 	  $(call stage_inputs,route) $(SDC) $(BALANCED)/grt/inputs.sha256,\
-	  env BUILD_DIR=$(BALANCED) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/route.tcl)
+	  env BUILD_DIR=$(BALANCED) $(BALANCED_ROUTE_ENV) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/route.tcl)
 
 balanced-eco: balanced-route
 	$(call run_stage_in,$(BALANCED)/eco,balanced-eco,$(BALANCED)/eco/$(DESIGN).odb,\
@@ -643,7 +645,8 @@ CFG_HOLD_CONFIG := signoff/$(DESIGN)_cfg_hold.toml
 CFG_HOLD_VARS := BALANCED=$(CFG_HOLD) BALANCED_CONFIG=$(CFG_HOLD_CONFIG) BALANCED_START=$(CFG_HOLD_START) \
 	BALANCED_START_TARGET=cfg-hold-start BALANCED_START_DATABASE=$(CFG_HOLD_START)/grt/$(DESIGN).odb \
 	BALANCED_START_CHAINS=$(CFG_HOLD_START)/cts/scan_chains.txt BALANCED_START_HASH=$(CFG_HOLD_START)/grt/inputs.sha256 \
-	BALANCED_SOURCE=$(CFG_HOLD_SOURCE) BALANCED_FLOORPLAN=$(CFG_HOLD_START)/floorplan/$(DESIGN).odb
+	BALANCED_SOURCE=$(CFG_HOLD_SOURCE) BALANCED_FLOORPLAN=$(CFG_HOLD_START)/floorplan/$(DESIGN).odb \
+	BALANCED_ROUTE_ENV=LEAF_RULE_BOUND=45
 # Release 1.0's stages on the copy, with their own build folder and netlist.
 CFG_HOLD_START_VARS := BUILD=$(CFG_HOLD_START) NETLIST=$(CFG_HOLD_START)/synth/$(DESIGN).v \
 	DESIGN_JSON=$(CFG_HOLD_SOURCE)/design.json

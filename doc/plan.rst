@@ -1439,6 +1439,15 @@ netlist carries the edge flag from synthesis, so release 1.1's ECO stage is
 not part of this layout, while its patches still make the copy of the
 sources. The LEF must equal release 1.0's.
 
+One setting differs from release 1.3's chain. The route stage takes the
+clock rule off every leaf net whose register clock pins all read 45 ps or
+less at SS on the global route stage's wires (560 of 1,180 ruled nets), and
+the upper tree, the gate nets and the 15 leaves over that bound keep it. With
+the rule on every leaf net, release 1.3's route took 94 min where a trial
+without it took 44 (run record r19), and 1.4's first route ran at half of
+r19's pace. The rule's wider spacing lowers coupling on the nets that keep
+it, and sign-off judges the clock pin slew that the leaves reach without it.
+
 The shift mode of sign-off leaves ``scan_en`` free, so that its paths to the
 scan flops and to the test enables of the clock gates are timed against its
 port budget of 40% of the 5 ns shift period at SS and FF. The flow repairs

@@ -1,10 +1,21 @@
 source flow/lib/stage.tcl
 source flow/lib/closure.tcl
+source flow/lib/clock.tcl
+source flow/lib/clock_balance.tcl
+source flow/lib/leaf_rule.tcl
 source flow/crabapple_psm/setup.tcl
 source flow/crabapple_psm/scan.tcl
 
 begin_stage route
 load_clocked_stage grt
+
+# Release 1.4 routes its leaf nets without the clock rule where their slew allows. With the rule on
+# every leaf net the route of release 1.3 took 94 min against 44 without (run record r19), and release
+# 1.4's first route ran at half r19's pace.
+if {[info exists ::env(LEAF_RULE_BOUND)]} {
+  log_step "leaf rule"
+  release_leaf_rule $::env(LEAF_RULE_BOUND)
+}
 
 # DETAILED ROUTE
 log_step "detailed route"
