@@ -220,24 +220,26 @@ ci:
 
 # SIGN-OFF
 # Rebuilds whatever changed up to GDS and the hand-off views of release 1.4, then runs the sign-off
-# command on it in one lane and the project's own checks in another beside it. Releases 1.0 to 1.3
+# command on it in one lane and the project's own checks in two more beside it. Releases 1.0 to 1.3
 # are left out: their targets stay, and the README names the commit at which they last ran. Every
 # step runs even when an earlier one fails. Each step's output is in build/signoff-logs. RECORD=1
 # renews 1.4's row of runs/signoff.csv with this run's figures.
 CFG_HOLD_CHECKS := cfg-hold-scan-check cfg-hold-reset-check cfg-hold-vt-mix cfg-hold-check-final \
-	cfg-hold-utilization cfg-hold-rf-port-slack cfg-hold-views-check cfg-hold-clock-report \
-	cfg-hold-hold-buffers cfg-hold-eco-markers cfg-hold-clock-frozen cfg-hold-check-faults-final
+	cfg-hold-utilization cfg-hold-rf-port-slack
+CFG_HOLD_LAYOUT_CHECKS := cfg-hold-views-check cfg-hold-clock-report cfg-hold-hold-buffers \
+	cfg-hold-eco-markers cfg-hold-clock-frozen cfg-hold-check-faults-final
 SIGNOFF_LOGS := build/signoff-logs
 
 signoff: cfg-hold-views
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*; \
 	$(call lane_function,signoff,$(SIGNOFF_LOGS),0); \
 	lane cfg-hold-signoff-run > $(SIGNOFF_LOGS)/signoff.lane & \
-	lane $(CFG_HOLD_CHECKS) > $(SIGNOFF_LOGS)/own.lane; \
+	lane $(CFG_HOLD_CHECKS) > $(SIGNOFF_LOGS)/own.lane & \
+	lane $(CFG_HOLD_LAYOUT_CHECKS) > $(SIGNOFF_LOGS)/layout.lane; \
 	wait; \
 	tail -n 3 $(SIGNOFF_LOGS)/cfg-hold-signoff-run.log; \
 	cat $(SIGNOFF_LOGS)/*.lane; \
-	$(call lane_tally,signoff,$(SIGNOFF_LOGS),cfg-hold-signoff-run $(CFG_HOLD_CHECKS))
+	$(call lane_tally,signoff,$(SIGNOFF_LOGS),cfg-hold-signoff-run $(CFG_HOLD_CHECKS) $(CFG_HOLD_LAYOUT_CHECKS))
 
 # Releases 1.0, 1.1 and 1.3 as the sign-off of commit e095fd7 made them. Output in
 # build/signoff-logs-earlier.
