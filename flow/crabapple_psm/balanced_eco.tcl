@@ -63,8 +63,8 @@ report_clock_figures clk FF
 puts [timing_line "after flavour trim"]
 
 # CLOCK PIN SLEW
-# Checked, not repaired: no stage after the global route stage's balance changes a clock driver or
-# puts a cell into a clock net. A pin over the bound is mended in the stage that built its net. The
+# Checked, not repaired: no stage after the global route stage changes a clock driver or puts a
+# cell into a clock net. A pin over the bound is mended in the stage that built its net. The
 # bound is 50 ps at SS on this extraction: on the route of run r16, pins at 55 ps or less here read
 # up to 65.4 ps at SS and 63.2 ps at TT in sign-off's extraction, against its 60 ps at TT.
 lassign [clock_slew_over 50.0] worst over

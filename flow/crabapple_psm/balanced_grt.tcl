@@ -48,6 +48,13 @@ proc report_grt_clock_slew {when} {
     $when $worst [llength $over] $worst_all [llength $over_all]]
 }
 
+set leaf_ladder {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+}
+set driver_ladder [concat $leaf_ladder {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
+set gate_ladder {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+
 if {[info exists ::env(GRT_BALANCE)]} {
   load_clocked_stage cts
   set held [read_held_cells [stage_report cts held_cells.txt]]
@@ -57,12 +64,6 @@ if {[info exists ::env(GRT_BALANCE)]} {
   report_grt_clock_slew "on global-route wires"
 
   log_step "balance on global-route wires"
-  set leaf_ladder {
-    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-    BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-  }
-  set driver_ladder [concat $leaf_ladder {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
-  set gate_ladder {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
   set offsets [leaf_offsets [port_registers [concat $unregistered_ports $asynchronous_ports]] -10.0]
   # The leaves aim at the upper quartile of their middles, since the latest sit behind the upper
   # tree's latest taps with every ladder at its top (on release 1.0's placement, 22 ps after the median).
@@ -131,6 +132,35 @@ repair_timing -hold -hold_margin 3 -skip_buffer_removal
 legalize_around_held $held $sizes
 global_route -end_incremental -congestion_report_file [stage_report grt congestion_repaired.rpt]
 puts "repair after global route: [expr {[count_instances] - $before}] cells added"
+
+# CLOCK SLEW ON THE ROUTES THAT GO TO THE ROUTER
+# The balance measured its own incremental routes, and this session routes the design afresh, so
+# a leaf can reach the router on another tree than the one that was bounded. In run r20 the leaf
+# net of u_search.u_ctrl.reference_row_q (a BUFx16f and 23 registers) read 30 to 40 ps at SS after
+# the balance and up to 64.5 ps on this session's routes, with the same wire and capacitance
+# (19 fF) but a tree whose farthest Elmore delay was 25.9 ps against 11.8; the router followed
+# these routes and the ECO stage's extraction read 62.7 ps there. The register clock pins are
+# therefore bounded once more on these routes, as in the balance: the driver a step stronger where
+# the tree stage left it free, else the net split, each pass ending with an incremental route. The
+# clock cells change here only after the session's last resizer command (EST-0104, above), the
+# clock network stays held in place around them, and the snapshot is written again, so that it is
+# the clock network that the router receives.
+log_step "clock slew on the routes"
+report_grt_clock_slew "on the routes of the repair"
+set tree_held [read_held_cells [stage_report cts held_cells.txt]]
+set bound_start [cell_sizes]
+for {set pass 0} {$pass < 3} {incr pass} {
+  global_route -start_incremental
+  set changed [bound_clock_slew 45.0 $driver_ladder $gate_ladder $tree_held 2 global_routing 1 registers]
+  legalize_around_held $held $bound_start
+  global_route -end_incremental -congestion_report_file [stage_report grt congestion_bounded.rpt]
+  if {$changed == 0} {
+    break
+  }
+}
+estimate_parasitics -global_routing
+report_grt_clock_slew "on the routes to the router"
+write_clock_snapshot [stage_report grt clock_network.txt]
 
 check_placement -verbose
 global_connect
