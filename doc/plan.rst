@@ -1439,10 +1439,16 @@ netlist carries the edge flag from synthesis, so release 1.1's ECO stage is
 not part of this layout, while its patches still make the copy of the
 sources. The LEF must equal release 1.0's.
 
-One setting differs from release 1.3's chain. The route stage takes the
+Two steps differ from release 1.3's chain. The global route stage's repair
+session, which routes the whole design afresh after the balance, bounds the
+register clock pins at 45 ps at SS once more on its own routes, which are
+the ones that the router follows, by a stronger driver or a split, with the
+clock network held in place; on 1.4's placement the fresh routes put 148
+register clock pins over 45 ps that the balance had left under it (run
+record r20). The route stage takes the
 clock rule off every leaf net whose register clock pins all read 45 ps or
-less at SS on the global route stage's wires (560 of 1,180 ruled nets), and
-the upper tree, the gate nets and the 15 leaves over that bound keep it. With
+less at SS on the global route stage's wires (578 of 1,187 ruled nets), and
+the upper tree, the gate nets and the 4 leaves over that bound keep it. With
 the rule on every leaf net, release 1.3's route took 94 min where a trial
 without it took 44 (run record r19), and 1.4's first route ran at half of
 r19's pace. The rule's wider spacing lowers coupling on the nets that keep
