@@ -227,7 +227,7 @@ ci:
 CFG_HOLD_CHECKS := cfg-hold-scan-check cfg-hold-reset-check cfg-hold-vt-mix cfg-hold-check-final \
 	cfg-hold-utilization cfg-hold-rf-port-slack
 CFG_HOLD_LAYOUT_CHECKS := cfg-hold-views-check cfg-hold-clock-report cfg-hold-hold-buffers \
-	cfg-hold-eco-markers cfg-hold-clock-frozen cfg-hold-check-faults-final
+	cfg-hold-eco-markers cfg-hold-hold-eco-markers cfg-hold-clock-frozen cfg-hold-check-faults-final
 SIGNOFF_LOGS := build/signoff-logs
 
 signoff: cfg-hold-views
@@ -517,10 +517,14 @@ BALANCED_SOURCE ?= $(EDGE_FLAG_SOURCE)
 BALANCED_FLOORPLAN ?= $(BUILD)/floorplan/$(DESIGN).odb
 # Settings of the route stage: release 1.4 takes the clock rule off its leaf nets where their slew allows.
 BALANCED_ROUTE_ENV ?=
+# Release 1.4 repairs hold once more on the ECO's routed extraction, in a stage of its own
+# (flow/crabapple_psm/hold_eco.tcl), and its final stage starts from that stage's database.
+BALANCED_HOLD_ECO ?=
+BALANCED_ROUTED := $(if $(BALANCED_HOLD_ECO),hold_eco,eco)
 
-.PHONY: balanced-cts balanced-grt balanced-route balanced-eco balanced-final balanced-views \
+.PHONY: balanced-cts balanced-grt balanced-route balanced-eco balanced-hold-eco balanced-final balanced-views \
 	balanced-signoff-run balanced-scan-check balanced-vt-mix balanced-check-final balanced-rf-port-slack \
-	balanced-views-check balanced-clock-report balanced-hold-buffers balanced-eco-markers balanced-clock-stages balanced-estimates \
+	balanced-views-check balanced-clock-report balanced-hold-buffers balanced-eco-markers balanced-hold-eco-markers balanced-clock-stages balanced-estimates \
 	balanced-clock-frozen
 
 balanced-cts: $(BALANCED_START_TARGET)
@@ -544,11 +548,16 @@ balanced-eco: balanced-route
 	  $(call stage_inputs,balanced_eco) $(SDC) $(BALANCED)/route/inputs.sha256,\
 	  env BUILD_DIR=$(BALANCED) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/balanced_eco.tcl)
 
-balanced-final: balanced-eco
+balanced-hold-eco: balanced-eco
+	$(call run_stage_in,$(BALANCED)/hold_eco,balanced-hold-eco,$(BALANCED)/hold_eco/$(DESIGN).odb,\
+	  $(call stage_inputs,hold_eco) $(SDC) $(BALANCED)/eco/inputs.sha256,\
+	  env BUILD_DIR=$(BALANCED) NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/$(DESIGN)/hold_eco.tcl)
+
+balanced-final: balanced-$(subst _,-,$(BALANCED_ROUTED))
 	$(call run_stage_in,$(BALANCED)/final,balanced-final,$(BALANCED)/final/$(DESIGN).gds,\
 	  $(call stage_inputs,final) scripts/rf_port_slack.tcl scripts/routed_picture.py $(SDC) \
-	    $(BALANCED)/eco/inputs.sha256,\
-	  env BUILD_DIR=$(BALANCED) $(OPENROAD) flow/$(DESIGN)/final.tcl)
+	    $(BALANCED)/$(BALANCED_ROUTED)/inputs.sha256,\
+	  env BUILD_DIR=$(BALANCED) $(if $(BALANCED_HOLD_ECO),FINAL_FROM=hold_eco) $(OPENROAD) flow/$(DESIGN)/final.tcl)
 
 balanced-views: balanced-final
 	$(call run_stage_in,$(BALANCED)/views,balanced-views,$(BALANCED)/views/$(DESIGN)_FF.lib,\
@@ -595,6 +604,14 @@ balanced-eco-markers: balanced-eco
 	$(PYTHON_EXE) scripts/eco_markers.py $(BALANCED)/eco_markers/route.tsv $(BALANCED)/eco_markers/eco.tsv \
 	  $(BALANCED)/eco/drc.rpt-0.rpt
 
+# The same check on the hold ECO's route, against the ECO's database (release 1.4)
+balanced-hold-eco-markers: balanced-hold-eco
+	@mkdir -p $(BALANCED)/hold_eco_markers
+	DATABASE=$(BALANCED)/eco/$(DESIGN).odb OUT=$(BALANCED)/hold_eco_markers/eco.tsv $(OPENROAD) scripts/eco_markers_dump.tcl
+	DATABASE=$(BALANCED)/hold_eco/$(DESIGN).odb OUT=$(BALANCED)/hold_eco_markers/hold_eco.tsv $(OPENROAD) scripts/eco_markers_dump.tcl
+	$(PYTHON_EXE) scripts/eco_markers.py $(BALANCED)/hold_eco_markers/eco.tsv $(BALANCED)/hold_eco_markers/hold_eco.tsv \
+	  $(BALANCED)/hold_eco/drc.rpt-0.rpt
+
 # The stage breakdown of the clock arrivals at SS on the final database, for the run record.
 balanced-clock-stages: balanced-final
 	DATABASE=$(BALANCED)/final/$(DESIGN).odb SPEF=$(BALANCED)/final/$(DESIGN).spef CORNER=SS \
@@ -605,7 +622,7 @@ balanced-clock-stages: balanced-final
 # each set against the snapshot written after the last balance.
 balanced-clock-frozen: balanced-final
 	@mkdir -p $(BALANCED)/clock_frozen
-	for stage in grt eco final; do \
+	for stage in grt eco $(if $(BALANCED_HOLD_ECO),hold_eco) final; do \
 	  DATABASE=$(BALANCED)/$$stage/$(DESIGN).odb REFERENCE=$(BALANCED)/grt/clock_network.txt \
 	    OUT=$(BALANCED)/clock_frozen/$$stage.txt $(OPENROAD) scripts/clock_snapshot.tcl || exit 1; \
 	done
@@ -648,7 +665,7 @@ CFG_HOLD_VARS := BALANCED=$(CFG_HOLD) BALANCED_CONFIG=$(CFG_HOLD_CONFIG) BALANCE
 	BALANCED_START_TARGET=cfg-hold-start BALANCED_START_DATABASE=$(CFG_HOLD_START)/grt/$(DESIGN).odb \
 	BALANCED_START_CHAINS=$(CFG_HOLD_START)/cts/scan_chains.txt BALANCED_START_HASH=$(CFG_HOLD_START)/grt/inputs.sha256 \
 	BALANCED_SOURCE=$(CFG_HOLD_SOURCE) BALANCED_FLOORPLAN=$(CFG_HOLD_START)/floorplan/$(DESIGN).odb \
-	BALANCED_ROUTE_ENV=LEAF_RULE_BOUND=45
+	BALANCED_ROUTE_ENV=LEAF_RULE_BOUND=45 BALANCED_HOLD_ECO=1
 # Release 1.0's stages on the copy, with their own build folder and netlist.
 CFG_HOLD_START_VARS := BUILD=$(CFG_HOLD_START) NETLIST=$(CFG_HOLD_START)/synth/$(DESIGN).v \
 	DESIGN_JSON=$(CFG_HOLD_SOURCE)/design.json

@@ -1439,7 +1439,7 @@ netlist carries the edge flag from synthesis, so release 1.1's ECO stage is
 not part of this layout, while its patches still make the copy of the
 sources. The LEF must equal release 1.0's.
 
-Two steps differ from release 1.3's chain. The global route stage's repair
+Three steps differ from release 1.3's chain. The global route stage's repair
 session, which routes the whole design afresh after the balance, bounds the
 register clock pins at 45 ps at SS once more on its own routes, which are
 the ones that the router follows, by a stronger driver or a split, with the
@@ -1448,7 +1448,13 @@ register clock pins over 45 ps that the balance had left under it (run
 record r20). The route stage takes the
 clock rule off every leaf net whose register clock pins all read 45 ps or
 less at SS on the global route stage's wires (578 of 1,187 ruled nets), and
-the upper tree, the gate nets and the 4 leaves over that bound keep it. With
+the upper tree, the gate nets and the 4 leaves over that bound keep it.
+After the ECO stage, a hold ECO stage of its own repairs hold once more on
+the ECO's routed extraction, with the ECO's margin of 3 ps and hold cells,
+places only the new buffers and routes only their nets
+(``flow/crabapple_psm/hold_eco.tcl``); the final stage starts from its
+database. The ECO's route redraws wires around its changes, and on 1.4's
+first routed database it left one scan shift hop at -0.1 ps at FF. With
 the rule on every leaf net, release 1.3's route took 94 min where a trial
 without it took 44 (run record r19), and 1.4's first route ran at half of
 r19's pace. The rule's wider spacing lowers coupling on the nets that keep

@@ -5,7 +5,8 @@ source flow/crabapple_psm/setup.tcl
 source flow/crabapple_psm/scan.tcl
 
 begin_stage final
-load_clocked_stage eco
+# The routed database: the ECO stage's, or the stage that FINAL_FROM names (release 1.4's hold ECO).
+load_clocked_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
 puts "cells: [count_instances] placed before fill, against the planned 51000"
 
 # FILL
