@@ -2,6 +2,89 @@
 Crabapple-PSM release notes
 ===========================
 
+Release 1.4
+===========
+
+Release 1.4 of ``crabapple_psm`` is release 1.3 with one mend in the
+register port, and it replaces releases 1.0 to 1.3 in production. **It is
+not signed off**: its sign-off is SIGNOFF OPEN on mutants alone (25 of 30
+caught against a bar of 26), as every release has missed them.
+
+In releases 1.0 to 1.3 the bridge loads the held address, write enable and
+write data one ``cfg_clk`` edge after the edge that takes the rise of
+``cfg_req``. A host that is reset with the port in that cycle lets go of its
+pins, and the cut request can then write whatever they hold at the later
+edge to any register, or clear a counter. Release 1.4 takes the three fields
+at the edge that takes the request bit (interface specification, section
+Timing). With ``EDGE_FLAG`` at 0 it behaves as release 1.0 at every port
+apart from that rule, so it serves release 1.0's users too.
+
+It is the database of run r20, a new layout built from an empty build by
+``make cfg-hold-views`` at the flow of commit 0884d23: release 1.0's stages from synthesis to global route
+place the mended function on release 1.0's floorplan, and release 1.3's
+stages build the clock network, hold repair, route and ECO on that
+placement, followed by a hold ECO of 1.4's own. The cells stand in other places than in release 1.3.
+
+The LEF is release 1.0's, byte for byte (``views/crabapple_psm.lef``). The SS
+and FF Liberty of 1.4 are ``views/crabapple_psm_cfg_hold_SS.lib`` and
+``views/crabapple_psm_cfg_hold_FF.lib``, and the chip must time 1.4 with
+them (integration notes, section Release 1.4). The GDS, netlist, SPEF and
+SDC are written by ``make cfg-hold-views``.
+
+``make signoff RECORD=1`` on r20's build printed::
+
+    SIGNOFF OPEN crabapple_psm_cfg_hold (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+
+It passed ``lock``, ``rebuilt``, ``slack``, ``clocks`` and ``goals``. Its
+release run (``--release`` from a clean clone with the lock beside it) has
+not been run. Of the project's own checks, the plan's skew target (44.0 ps
+against 30 ps) and the ECO marker check on both ECO routes missed, each a
+row of ``signoff/pending``.
+
+.. list-table:: Release 1.4 against release 1.3 (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (r19)
+     - release 1.4 (r20)
+     - goal or target
+   * - ``clock_power_mw``
+     - 4.98
+     - 4.78
+     - at most 5.5
+   * - ``power_mw``
+     - 60.13
+     - 59.81
+     - at most 61.5
+   * - setup at SS, function mode
+     - +40.6 ps
+     - +20.2 ps
+     - at least 0
+   * - hold at FF
+     - +2.3 ps
+     - +1.2 ps
+     - at least 0
+   * - hold at TT
+     - +6.9 ps
+     - +7.1 ps
+     - at least 0
+   * - register clock pin slew at TT
+     - 44.7 ps
+     - 45.2 ps
+     - at most 60 ps
+   * - clock at the flops, SS (own)
+     - 238.5 to 277.0 ps, spread 38.5 ps
+     - 228.3 to 272.2 ps, spread 44.0 ps
+     - below 300 ps, spread below 30 ps
+   * - hold buffers (own)
+     - 440
+     - 579
+     - at most 1,000
+   * - worst register file read port (own)
+     - +242.8 ps (lane 6)
+     - +235.3 ps (lane 4)
+     - at least 0
+
 Release 1.3
 ===========
 

@@ -246,6 +246,15 @@ ideal and wires are estimated from placement.
      - 0
      - passes (66 of 330 windows)
      - 52.5% of 31,338 um2 core, 47,232 cells, 440 hold buffers, spread 38.5 ps
+   * - r20
+     - 0884d23 (flow)
+     - release 1.4 routed and signed off: register port mend, new placement, clock slew bounded on the routes that go to the router, hold ECO; SIGNOFF OPEN on mutants alone
+     - +20.2
+     - 0
+     - +6.4 (SS), +1.2 (FF), +7.1 (TT)
+     - 0
+     - passes (66 of 330 windows)
+     - 52.5% of 31,338 um2 core, 47,259 cells, 579 hold buffers, spread 44.0 ps
 
 Records:
 
@@ -268,3 +277,4 @@ Records:
 * `r17-signoff-from-empty.rst`
 * `r18-release-1.3.rst`
 * `r19-release-1.3.rst`
+* `r20-release-1.4.rst`

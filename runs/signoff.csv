@@ -27,6 +27,20 @@ crabapple_psm_balanced,setup_slack_ns,0.040561
 crabapple_psm_balanced,synth_cells,43412
 crabapple_psm_balanced,timed_endpoints,43408
 crabapple_psm_balanced,wire_length_um,496323
+crabapple_psm_cfg_hold,bench_cycles_per_tile,174
+crabapple_psm_cfg_hold,cell_area_um2,7505.99
+crabapple_psm_cfg_hold,core_area_um2,31337.5
+crabapple_psm_cfg_hold,die_area_um2,32123.1
+crabapple_psm_cfg_hold,excepted_endpoints,31762
+crabapple_psm_cfg_hold,exceptions,16
+crabapple_psm_cfg_hold,hold_slack_ns,0.001156
+crabapple_psm_cfg_hold,max_delays_ns,5.943
+crabapple_psm_cfg_hold,period_ns,0.943
+crabapple_psm_cfg_hold,power_mw,59.8148
+crabapple_psm_cfg_hold,setup_slack_ns,0.020237
+crabapple_psm_cfg_hold,synth_cells,43451
+crabapple_psm_cfg_hold,timed_endpoints,53914
+crabapple_psm_cfg_hold,wire_length_um,477044
 crabapple_psm_edge_flag,bench_cycles_per_tile,174
 crabapple_psm_edge_flag,cell_area_um2,8092.73
 crabapple_psm_edge_flag,core_area_um2,31337.5
