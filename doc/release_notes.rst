@@ -35,9 +35,13 @@ SDC are written by ``make cfg-hold-views``.
 
     SIGNOFF OPEN crabapple_psm_cfg_hold (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
 
-It passed ``lock``, ``rebuilt``, ``slack``, ``clocks`` and ``goals``. Its
-release run (``--release`` from a clean clone with the lock beside it) has
-not been run. Of the project's own checks, the plan's skew target (44.0 ps
+``signoff run signoff/crabapple_psm_cfg_hold.toml --release`` from a clean
+clone of commit 5e1d667 with the lock beside it, on r20's build, printed::
+
+    SIGNOFF FAIL crabapple_psm_cfg_hold (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+It passed ``lock``, ``record`` (16 of 16), ``rebuilt``, ``slack``,
+``clocks`` and ``goals``; only ``mutants`` failed. Of the project's own checks, the plan's skew target (44.0 ps
 against 30 ps) and the ECO marker check on both ECO routes missed, each a
 row of ``signoff/pending``.
 

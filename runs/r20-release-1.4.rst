@@ -362,8 +362,16 @@ It wrote 1.4's row of ``runs/signoff.csv``. Its figures:
   1.1, in its row of ``signoff/pending``.
 
 Excerpts of its reports are in ``runs/r20/`` (timing, slew, IR and summary,
-``scripts/signoff_excerpts.py``). The release run (``--release`` from a
-clean clone with the lock beside it) has not been run.
+``scripts/signoff_excerpts.py``).
+
+``signoff run signoff/crabapple_psm_cfg_hold.toml --release`` from a clean
+clone of commit 5e1d667 with the lock beside it, on the same build (4 jobs,
+29 min), printed::
+
+    SIGNOFF FAIL crabapple_psm_cfg_hold (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+It passed ``lock``, ``record`` (16 of 16), ``rebuilt``, ``slack``, ``clocks``
+and ``goals``.
 
 ``scan_en`` in the shift mode
 =============================
@@ -450,8 +458,6 @@ detailed routes took 53:08 (route), about 37 min (ECO) and 14:52 (hold ECO).
 Not checked
 ===========
 
-* The release run of 1.4 (``signoff run --release`` from a clean clone with
-  the lock beside it) has not been run.
 * ``make signoff`` has not been run as one command from an empty build at
   this commit; the stages ran in several makes, and the global route stage
   twice, its second run with the bound on the routes to the router.

@@ -48,8 +48,8 @@ that every release has missed.
   The RTL and bench changes are patches in `eco/cfg_hold/`, applied after
   release 1.1's. The layout is a new run (r20, flow of commit 0884d23): release 1.0's stages
   from synthesis to global route place the mended function, and release
-  1.3's clock, route and ECO stages build on that placement.
-  `make signoff RECORD=1` on r20's build printed `SIGNOFF OPEN
+  1.3's clock, route and ECO stages build on that placement, followed by a
+  hold ECO stage of 1.4's own. `make signoff RECORD=1` on r20's build printed `SIGNOFF OPEN
   crabapple_psm_cfg_hold (not signed off): 28 passed; open: mutants; not
   applicable: frozen, antenna, levels, faults, record`: setup +20.2 ps at SS,
   hold +1.2 ps at FF and +7.1 ps at TT, the worst register clock pin at
@@ -195,7 +195,7 @@ Closed in release 1.4 (run r20):
   sign-off check timed it. The shift mode now leaves it free, with its delay
   of 40% of the 5 ns period on each shift clock, so its paths to every SE pin
   and clock gate test enable are timed at SS and FF. In r20's sign-off (`timing/shift/*/sta.tsv`)
-  `scan_en` starts 10,504 timed paths; the worst has +2,294.6 ps of setup
+  `scan_en` reaches 10,504 timed endpoints; the worst has +2,294.6 ps of setup
   slack at SS (a clock gate's test enable) and +50.3 ps of hold slack at FF
   (an SE pin), so the budget is met at every corner.
 - Clock pin slew on the routes that the router follows. The first try of
@@ -207,6 +207,9 @@ Closed in release 1.4 (run r20):
   routes (worst 53.3 ps at SS, 22 pins over 45 ps). On r20's route sign-off reads the worst
   register clock pin at 45.2 ps at TT; the first try's 62.7 ps pins of
   `reference_row_q` are on a split leaf now.
+- The register file's per-port figures of the final run: run record r20
+  gives all seven read ports with their slack and cell area (worst lane 4,
+  +235.3 ps).
 - The scan targets in CI. `scripts/check_floorplan.tcl` holds the flow's
   chain settings and a stitched database to 24 chains of at most 450 flops as
   its own figures, and two planted settings (23 chains, a limit of 451) fail
@@ -410,9 +413,14 @@ integrator's notes are in `doc/integration.rst`. The views of releases 1.0 to
 
 No release is signed off. Their notes are in `doc/release_notes.rst`.
 
-Release 1.4 is run r20, built by the flow of commit 0884d23. Its release run
-(`signoff run --release` from a clean clone with the lock beside it) has not
-been run; the `make signoff RECORD=1` of section Status is its sign-off.
+Release 1.4 is run r20, built by the flow of commit 0884d23. `signoff run
+--release` with its own configuration, from a clean clone of commit 5e1d667
+with the lock beside it, on r20's build (4 jobs, 29 min), printed:
+
+    SIGNOFF FAIL crabapple_psm_cfg_hold (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+It passed `lock`, `record` (16 of 16), `rebuilt`, `slack`, `clocks` and
+`goals`; only `mutants` failed, since the release bars allow nothing open.
 
 Release 1.3 is run r19, released at commit d7c5415. `signoff run --release`
 with its own configuration, from a clean checkout of d7c5415 with the lock
@@ -504,9 +512,9 @@ floorplan, power grid and placement. On the placed database it then runs
 the flow's scan settings to the floorplan and scan targets, beside the early
 group of `tests/checks/run.sh`, which plants a bad input for each of the
 project's own checks (two bad scan settings among them) and requires each
-check to fail on it. A run of `.ci/run` from a clean clone of commit 307f7e8
-passed 11 of 11 steps in 22 minutes (`make ci` 1,286 s), with an empty HOME,
-at lower priority beside a route. CI covers release 1.4's flow to placement
+check to fail on it. A run of `.ci/run` from a clean clone of commit 5e1d667
+passed 11 of 11 steps in 17 minutes (`make ci` 989 s), with an empty HOME,
+at lower priority beside a sign-off run. CI covers release 1.4's flow to placement
 and function, and release 1.0's function; 1.4's layout is checked by `make
 signoff`.
 
