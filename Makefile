@@ -491,13 +491,17 @@ low-power-clock-report: low-power-final
 low-power-hold-buffers: low-power-final
 	DATABASE=$(LOW_POWER)/final/$(DESIGN).odb LIMIT=1000 $(OPENROAD) scripts/hold_buffers.tcl
 
-# The router's markers after the first pass of the ECO route, set against what the ECO changed.
+# The router's markers after the first pass of an ECO route, set against what the ECO changed: the
+# build folder, the stage before the ECO, the ECO's stage and the folder for the marker dumps.
+define eco_markers_check
+	@mkdir -p $(4)
+	DATABASE=$(1)/$(2)/$(DESIGN).odb OUT=$(4)/$(2).tsv $(OPENROAD) scripts/eco_markers_dump.tcl
+	DATABASE=$(1)/$(3)/$(DESIGN).odb OUT=$(4)/$(3).tsv $(OPENROAD) scripts/eco_markers_dump.tcl
+	$(PYTHON_EXE) scripts/eco_markers.py $(4)/$(2).tsv $(4)/$(3).tsv $(1)/$(3)/drc.rpt-0.rpt
+endef
+
 low-power-eco-markers: low-power-eco
-	@mkdir -p $(LOW_POWER)/eco_markers
-	DATABASE=$(LOW_POWER)/route/$(DESIGN).odb OUT=$(LOW_POWER)/eco_markers/route.tsv $(OPENROAD) scripts/eco_markers_dump.tcl
-	DATABASE=$(LOW_POWER)/eco/$(DESIGN).odb OUT=$(LOW_POWER)/eco_markers/eco.tsv $(OPENROAD) scripts/eco_markers_dump.tcl
-	$(PYTHON_EXE) scripts/eco_markers.py $(LOW_POWER)/eco_markers/route.tsv $(LOW_POWER)/eco_markers/eco.tsv \
-	  $(LOW_POWER)/eco/drc.rpt-0.rpt
+	$(call eco_markers_check,$(LOW_POWER),route,eco,$(LOW_POWER)/eco_markers)
 
 # RELEASE 1.3: BALANCED CLOCK
 # The clock tree and hold repair of release 1.2 built again on release 1.1's placement, with the gate
@@ -557,7 +561,7 @@ balanced-final: balanced-$(subst _,-,$(BALANCED_ROUTED))
 	$(call run_stage_in,$(BALANCED)/final,balanced-final,$(BALANCED)/final/$(DESIGN).gds,\
 	  $(call stage_inputs,final) scripts/rf_port_slack.tcl scripts/routed_picture.py $(SDC) \
 	    $(BALANCED)/$(BALANCED_ROUTED)/inputs.sha256,\
-	  env BUILD_DIR=$(BALANCED) $(if $(BALANCED_HOLD_ECO),FINAL_FROM=hold_eco) $(OPENROAD) flow/$(DESIGN)/final.tcl)
+	  env BUILD_DIR=$(BALANCED) $(if $(BALANCED_HOLD_ECO),FINAL_FROM=$(BALANCED_ROUTED)) $(OPENROAD) flow/$(DESIGN)/final.tcl)
 
 balanced-views: balanced-final
 	$(call run_stage_in,$(BALANCED)/views,balanced-views,$(BALANCED)/views/$(DESIGN)_FF.lib,\
@@ -598,19 +602,11 @@ balanced-hold-buffers: balanced-final
 	DATABASE=$(BALANCED)/final/$(DESIGN).odb LIMIT=1000 $(OPENROAD) scripts/hold_buffers.tcl
 
 balanced-eco-markers: balanced-eco
-	@mkdir -p $(BALANCED)/eco_markers
-	DATABASE=$(BALANCED)/route/$(DESIGN).odb OUT=$(BALANCED)/eco_markers/route.tsv $(OPENROAD) scripts/eco_markers_dump.tcl
-	DATABASE=$(BALANCED)/eco/$(DESIGN).odb OUT=$(BALANCED)/eco_markers/eco.tsv $(OPENROAD) scripts/eco_markers_dump.tcl
-	$(PYTHON_EXE) scripts/eco_markers.py $(BALANCED)/eco_markers/route.tsv $(BALANCED)/eco_markers/eco.tsv \
-	  $(BALANCED)/eco/drc.rpt-0.rpt
+	$(call eco_markers_check,$(BALANCED),route,eco,$(BALANCED)/eco_markers)
 
 # The same check on the hold ECO's route, against the ECO's database (release 1.4)
 balanced-hold-eco-markers: balanced-hold-eco
-	@mkdir -p $(BALANCED)/hold_eco_markers
-	DATABASE=$(BALANCED)/eco/$(DESIGN).odb OUT=$(BALANCED)/hold_eco_markers/eco.tsv $(OPENROAD) scripts/eco_markers_dump.tcl
-	DATABASE=$(BALANCED)/hold_eco/$(DESIGN).odb OUT=$(BALANCED)/hold_eco_markers/hold_eco.tsv $(OPENROAD) scripts/eco_markers_dump.tcl
-	$(PYTHON_EXE) scripts/eco_markers.py $(BALANCED)/hold_eco_markers/eco.tsv $(BALANCED)/hold_eco_markers/hold_eco.tsv \
-	  $(BALANCED)/hold_eco/drc.rpt-0.rpt
+	$(call eco_markers_check,$(BALANCED),eco,hold_eco,$(BALANCED)/hold_eco_markers)
 
 # The stage breakdown of the clock arrivals at SS on the final database, for the run record.
 balanced-clock-stages: balanced-final
