@@ -468,12 +468,13 @@ Not checked
 Scripts of this run
 ===================
 
-* ``runs/r20/elmore.py`` (the Elmore delay of a leaf from its SPEF section)
-  with the two SPEF sections of ``clk_leaf_255_net12625`` that it was run on:
-  ``runs/r20/clk_leaf_255_balance_SS.spef`` (the balance's routes) and
-  ``runs/r20/clk_leaf_255_first_repair_SS.spef`` (the repair's routes before
-  the bound), cut from ``build/cfg_hold/grt/balanced_SS.spef`` and
-  ``repaired_SS.spef``.
+* ``runs/r20/elmore.py`` (the Elmore delay of a leaf from its SPEF section),
+  run on the sections of ``clk_leaf_255_net12625`` in
+  ``build/cfg_hold/grt/balanced_SS.spef`` (the balance's routes) and in
+  ``repaired_SS.spef`` of the global route stage's run before the bound. The
+  sections are build output and are not committed; the second file was
+  written again by the stage's run with the bound, so the 25.9 ps figure can
+  no longer be made from the build.
 * ``runs/r20/scan_en_timing.tcl`` (``scan_en``'s worst paths per clock in the
   flow's session). Neither is run by make.
 
